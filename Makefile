@@ -2,6 +2,8 @@ LEVELS := txg_slice txg_combine txg_top
 PARTITIONS := txg_slice txg_combine
 BUILD_ROOT ?= build
 THREADS := 4
+# Detailed routing runs with the machine nearly to itself.
+ROUTE_THREADS := 8
 CLOCK_PS := 889
 
 include flow/common/kit.mk
@@ -12,7 +14,8 @@ export FLOW_HOME
 
 .PHONY: all synth report libs signoff signoff-txg_top signoff-early bench model ci ci-function ci-selftest ci-synth ci-place ci-early ci-floorplan
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level))
-.PHONY: $(foreach level,$(PARTITIONS),abstract-$(level)) groute-txg_top picture scan-txg_top htree-txg_top route-txg_top
+.PHONY: $(foreach level,$(PARTITIONS),abstract-$(level)) groute-txg_top picture scan-txg_top htree-txg_top repair-txg_top
+.PHONY: global-route-txg_top route-txg_top final-txg_top
 
 all: report $(foreach level,$(PARTITIONS),place-$(level))
 
@@ -49,7 +52,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 define pnr_stage
 $(BUILD_ROOT)/$(1)/$(4).odb: $(BUILD_ROOT)/$(1)/$(3) flow/pnr/$(2).tcl flow/pnr/settings.tcl constraints/$(1).func.sdc
 	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
-	  openroad -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/$(4).log flow/pnr/$(2).tcl
+	  openroad -exit -no_init -threads $(if $(filter 5_route 5_eco,$(4)),$(ROUTE_THREADS),$(THREADS)) \
+	  -log $(BUILD_ROOT)/$(1)/$(4).log flow/pnr/$(2).tcl
 endef
 
 define pnr_rules
@@ -82,17 +86,33 @@ $(BUILD_ROOT)/txg_combine/2_2_pins.odb: $(BUILD_ROOT)/txg_slice/2_2_pins.odb
 $(BUILD_ROOT)/txg_top/2_1_floorplan.odb: $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/$(level).lib)
 
 # TOP BACK END
-# The top stitches its own chains, builds its H-tree and routes with scripts
-# of its own.
+# The top stitches its own chains, builds its H-tree, repairs its own paths and
+# routes with scripts of its own. The tree is balanced and the repair timed
+# against the partitions' final views. Routing writes two checkpoints, after
+# global and after detailed routing, and the finish stage merges the
+# partitions' layouts into the top's GDS.
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach role,slow fast,$(BUILD_ROOT)/$(level)/$(level)_$(role).lib))
+
 $(eval $(call pnr_stage,txg_top,top_scan,3_place.odb,3_scan))
 $(eval $(call pnr_stage,txg_top,htree,3_scan.odb,4_htree))
-$(eval $(call pnr_stage,txg_top,top_route,4_htree.odb,5_route))
-$(foreach checkpoint,3_place 3_scan 4_htree,$(BUILD_ROOT)/txg_top/$(checkpoint).odb): flow/pnr/fences.tcl
-$(BUILD_ROOT)/txg_top/4_htree.odb: flow/pnr/corners.tcl
+$(eval $(call pnr_stage,txg_top,top_repair,4_htree.odb,4_repair))
+$(eval $(call pnr_stage,txg_top,top_route,4_repair.odb,5_1_groute))
+$(eval $(call pnr_stage,txg_top,top_route,5_1_groute.odb,5_route))
+$(eval $(call pnr_stage,txg_top,top_finish,5_route.odb,6_final))
+$(BUILD_ROOT)/txg_top/5_1_groute.odb: export ROUTE_STEP := global
+$(BUILD_ROOT)/txg_top/5_route.odb: export ROUTE_STEP := detail
+$(foreach checkpoint,3_place 3_scan 4_htree 4_repair,$(BUILD_ROOT)/txg_top/$(checkpoint).odb): flow/pnr/fences.tcl
+$(foreach checkpoint,4_htree 4_repair 5_1_groute 5_route 6_final,$(BUILD_ROOT)/txg_top/$(checkpoint).odb): flow/pnr/corners.tcl
+$(BUILD_ROOT)/txg_top/4_htree.odb $(BUILD_ROOT)/txg_top/4_repair.odb: $(TOP_VIEWS)
+$(BUILD_ROOT)/txg_top/6_final.odb: $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/6_final.gds)
+$(BUILD_ROOT)/txg_top/6_final.gds $(BUILD_ROOT)/txg_top/6_final.v $(BUILD_ROOT)/txg_top/6_final.spef: $(BUILD_ROOT)/txg_top/6_final.odb ;
 
 scan-txg_top: $(BUILD_ROOT)/txg_top/3_scan.odb
 htree-txg_top: $(BUILD_ROOT)/txg_top/4_htree.odb
+repair-txg_top: $(BUILD_ROOT)/txg_top/4_repair.odb
+global-route-txg_top: $(BUILD_ROOT)/txg_top/5_1_groute.odb
 route-txg_top: $(BUILD_ROOT)/txg_top/5_route.odb
+final-txg_top: $(BUILD_ROOT)/txg_top/6_final.gds $(BUILD_ROOT)/txg_top/6_final.v $(BUILD_ROOT)/txg_top/6_final.spef
 
 # SIGN-OFF
 # Every level from the checkout to GDS and its sign-off run, the partitions first, then the
@@ -100,11 +120,9 @@ route-txg_top: $(BUILD_ROOT)/txg_top/5_route.odb
 signoff:
 	$(MAKE) -k signoff-txg_slice signoff-txg_combine signoff-txg_top check-targets
 
-# The top's stages end at routing so far; its sign-off fails until a finish stage writes
-# its GDS and views.
-signoff-txg_top: $(BUILD_ROOT)/txg_top/5_route.odb
-	@echo "txg_top: no finish stage writes 6_final.odb, its GDS and its views yet"
-	@exit 1
+# The top is judged with the partitions' final views, which its configuration names.
+signoff-txg_top: final-txg_top $(foreach level,$(PARTITIONS),final-$(level))
+	signoff run -j $(THREADS) signoff/txg_top.toml
 
 # TOP GLOBAL ROUTE TRIAL
 groute-txg_top: $(BUILD_ROOT)/txg_top/groute_trial.rpt

@@ -45,6 +45,11 @@ set_output_delay {*}$outside -max 612 [get_ports rq?_*]
 set_output_delay {*}$outside -min -40 [get_ports rq?_*]
 set_input_delay {*}$outside -max 612 [get_ports rr?_*]
 set_input_delay {*}$outside -min 40 [get_ports rr?_*]
+# A valid response opens the clock gate of its response register, whose clock
+# pin is near the root of the tree, 160 ps ahead of the registers. The valid
+# bit leaves a register at the slice's pin, so its budget moves to this side:
+# 150 ps for the slice, 100 ps for the hop straight across the channel.
+set_input_delay {*}$outside -max 250 [get_ports rr?_valid]
 
 # Job fields and template rows from the west band part
 set_input_delay {*}$outside -max 612 [get_ports {jf_* tw_*}]

@@ -49,6 +49,9 @@ set_input_delay {*}$outside -max 612 [get_ports rq_*]
 set_input_delay {*}$outside -min 40 [get_ports rq_*]
 set_output_delay {*}$outside -max 612 [get_ports rr_*]
 set_output_delay {*}$outside -min -40 [get_ports rr_*]
+# The combine clocks its response gate from rr_valid near the root of its tree,
+# so the valid bit keeps 150 ps on this side and the hop 100 ps.
+set_output_delay {*}$outside -max 712 [get_ports rr_valid]
 
 # SCAN
 # Nothing samples scan_out in functional mode. It keeps the budget of the other outputs, so

@@ -317,15 +317,73 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        limit as planned, and the gates of ``g_response[N]`` miss their gating setup by
        57.6 ps because their enables come straight from ``rrN_valid``.
      - high
-     - None yet. A register on the enable, or a tighter ``rrN_valid`` budget, and a
-       shallower tree (fewer, larger gated branches) are the candidates.
-     - run 09
-     - open
+     - Both partitions are clocked 330 ps after their clock pin (the slice's root gets
+       delay buffers), and ``rrN_valid`` leaves 150 ps to the slice and 100 ps to the hop
+       so that the combine keeps the rest for the gate (Specification, Partition port
+       budgets). Flat timing checks the sum.
+     - run 15 (combine tree mean 335.9 ps, setup +3.1 ps after the tree, was -82.9 ps)
+     - fixed in the partition scripts; flat timing pending
    * - N10
      - From a random or all-ones start the combine's assertion on its output room fires at
        time 0, before the reset pipeline reaches the combine, and the gate-level bench
-       fails at every level.
+       fails at every level. Every other RTL assertion and the register files' models can
+       fire before reset in the same way.
      - medium
-     - None yet. The assertion needs a guard that no power-up state can satisfy.
-     - the slice's sign-off run (``gatesim``)
+     - The testbench turns assertion checking off at time 0 and on again just before
+       ``rst_n`` rises, when every partition has been in reset for several cycles. An
+       assertion broken on purpose still fires at the combine's first edge out of reset.
+     - the slice's gate-level runs: 18 of 18 pass from three random starts and all ones
+     - fixed in the testbench
+   * - N11
+     - Scan chains stitched by location alone link flops behind different clock gates, whose
+       arrivals differ by up to 57 ps. In the combine's first tree, 6,701 of the 6,849 scan
+       inputs that took hold buffers were fed from a flop behind another gate, and 148 from
+       one behind the same gate.
+     - medium
+     - Within each window of 32 flops along a chain, the flops of one clock branch run
+       together. Links between branches fell from about 8,650 to 3,461, for 33 mm more
+       chain wire.
+     - run 15 (combine hold buffers 10,786 to 6,118, 7.4% to 4.3% of cell area)
+     - fixed in the scan script
+   * - N12
+     - The combine's final netlist does not match its RTL register by register: synthesis maps
+       unpacked arrays such as ``u_header_store.written_q`` to flip-flops without names (61
+       registers of the netlist and 147 of the RTL have no partner), and the 1,528 registers
+       whose next state reads them cannot be matched.
+     - medium
+     - None yet. Synthesis must keep the arrays' register names (or split the arrays into
+       named registers) so that the match can be proved. The synthesised and final
+       netlists are proved equal, and the bench passes on both from random starts.
+     - run 16 (sign-off ``rtl``)
+     - open
+   * - N13
+     - A slice mutant that takes the reset off the rotator's ``coarse_valid`` survives the
+       slice's own bench.
+     - low
+     - None: with ``rst_n`` low at two or more edges, the first clears ``fetched_valid`` and
+       the second ``coarse_valid``, and the interface asks for a reset of at least eight
+       cycles. A one-cycle reset would expose it. The slice's bench checks its ports
+       (a response exactly four edges after each request and never otherwise), which
+       catches the two other survivors of run 14.
+     - slice mutants 30 of 30, 19 of 20 in control
+     - open (unobservable within the interface)
+   * - N14
+     - The combine does not route on M2 to M5 at its outline: 64.0% final utilization
+       (52.4% at the floorplan), 71% and 72% of M2 and M3 used at global route, 5,170
+       router markers after four detailed iterations, 25 GB for the router.
+     - high
+     - None yet. Candidates: fewer hold buffers (6.6% of cell area) through a tree with
+       less skew, layer adjustments that move vertical wires from M3 to M5 (48% used), and
+       a hold repair at global route that does not move cells.
+     - run 16
+     - open
+   * - N15
+     - The specification gives the combine's root gate the terms of a slice gate, which
+       include each slice's own ``pc_valid`` and ``rr_valid``; the clock controller leaves
+       those two out of ``combine_enable``.
+     - low
+     - None in the frozen RTL. Pieces and responses answer lines and requests of an open
+       job, which keep ``work_open`` set, and the bench passes every run at full and idle
+       load; no proof covers it.
+     - reading of the clock controller against the specification
      - open

@@ -1136,13 +1136,20 @@ Insertion delay at SS:
    * - Part
      - Budget
    * - clock pin to tap
-     - 260 ps
+     - 200 ps
    * - root clock gate
      - 40 ps
    * - inside each partition
-     - 200 ± 10 ps
+     - 330 ± 10 ps
    * - **total**
-     - **at most 510 ps, limit 595 ps (85 ps margin)**
+     - **at most 580 ps, limit 595 ps (15 ps margin)**
+
+The partitions share one latency so that the taps can be balanced to each other. The
+combine sets it: its response and sum-table registers sit behind clock gates that the tree
+builder clocks near the root, and its tree alone came out at 317 ps (run 09). The slice's
+tree is about 176 ps as built, and delay buffers at its clock pin make up the rest. The
+first plan gave each partition 200 ps and the trunk 260 ps; the H-tree as built reaches the
+slice taps in about 190 ps (run 12).
 
 Skew across the hierarchy, counting registers and macro clock pins:
 
@@ -1166,6 +1173,38 @@ Each partition's port registers form one skew group held to the common target wi
 ± 10 ps, so that paths between levels meet hold under OCV with little repair. Minimum-delay
 budgets at the partition ports put any remaining hold repair on the launching side, and
 hold buffers stay under 8% of cell area at every level.
+
+
+Partition port budgets
+----------------------
+
+Every partition port has a register on both sides, so a path between levels is the
+launching level's register and wire, one hop across a channel, and the capturing level's
+wire and register. Of the 862 ps left after setup uncertainty, each level keeps 250 ps on
+its own side and the hop gets 362 ps, which holds the longest hop (a slice's pins spread
+along the combine's 144 um edge) twice over. Hold repair stays on the launching side: an
+output holds its data 40 ps past the level's mean clock arrival, which covers the tap
+spread and the port-register window of both levels. The delays count from the mean clock
+arrival at the level's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input max / min
+     - Output max / min
+   * - every partition port but those below
+     - 612 / 40 ps
+     - 612 / -40 ps
+   * - ``rr{i}_valid`` at the combine, ``rr_valid`` at the slice
+     - 250 / 40 ps
+     - 712 / -40 ps
+
+``rr{i}_valid`` enables the clock gate of its response register, and the tree builder
+clocks that gate near the root, about 160 ps ahead of the registers (run 09). The valid bit
+leaves a register beside the slice's pin and crosses the channel straight, so it gets 150 ps
+in the slice and 100 ps for the hop, and the combine keeps the rest for the gate's enable
+setup. Flat timing checks the sum.
 
 
 Power grid and IR drop

@@ -207,3 +207,21 @@ has a record of its own under the title "Run NN".
      - -
      - 26 router markers, 2 LVS shorts
      - 2,699.7
+   * - 15
+     - slice
+     - rebuilt from its pins to GDS, ECO, sign-off
+     - +9.6 (sign-off)
+     - 0
+     - +10.8 (shift, FF)
+     - 0
+     - 0
+     - 2,708.7
+   * - 16
+     - combine
+     - rebuilt from synthesis, routed with four detailed iterations, GDS
+     - -215.5 (extracted)
+     - -11,811
+     - +2.4 (FF)
+     - 1,231
+     - 5,170
+     - n/m

@@ -36,12 +36,39 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# rr{i}_valid enables its response register's clock gate, which is clocked near the root of
+# the tree, so it leaves 150 ps to the slice and 100 ps to the hop (Specification, Partition
+# port budgets). The other inputs take the common 612 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.040, 0.612]
+input_ns = [0.040, 0.250]
 output_ns = [-0.040, 0.612]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.040, 0.612]
+
+[[timing.port]]
+name = "pc*"
+input_ns = [0.040, 0.612]
+
+[[timing.port]]
+name = "rr*_data*"
+input_ns = [0.040, 0.612]
+
+[[timing.port]]
+name = "jf_*"
+input_ns = [0.040, 0.612]
+
+[[timing.port]]
+name = "tw_*"
+input_ns = [0.040, 0.612]
+
+[[timing.port]]
+name = "ob_credit"
+input_ns = [0.040, 0.612]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,3 +80,14 @@ reason = "the floorplan stage swaps every flop for its scan twin and the chains 
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# UNREAD INPUTS
+# The job-field port carries the whole job record. The combine derives the segment count and
+# the last length itself, takes the first line from the low nine bits of the first sequence
+# number, and the header offsets are even (Specification, Combine ports).
+[[allow]]
+what = "unread_input"
+names = ["jf_seg_count", "jf_last_len", "jf_first_seq[9]", "jf_first_seq[10]", "jf_first_seq[11]",
+  "jf_first_seq[12]", "jf_first_seq[13]", "jf_first_seq[14]", "jf_first_seq[15]", "jf_l3_off[0]",
+  "jf_l4_off[0]"]
+reason = "fields of the job record that the combine does not need: it derives the segment count and the last length, uses first_seq[8:0] as the first line, and the L3 and L4 offsets are even"

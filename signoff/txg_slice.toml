@@ -43,6 +43,13 @@ output_ns = [-0.040, 0.612]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# The combine clocks its response gate from rr_valid near the root of its tree, so the valid
+# bit keeps 150 ps on this side (Specification, Partition port budgets).
+[[timing.port]]
+name = "rr_valid"
+modes = ["func"]
+output_ns = [-0.040, 0.712]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,3 +60,11 @@ reason = "the floorplan stage swaps every flop for its scan twin and the chains 
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# SLICE BENCH
+# The chip's bench sees a slice only through the combine, which ignores a response that
+# no request asked for, so the slice's own port rules are checked at its ports.
+[[extra_bench]]
+top = "txg_slice_tb"
+files = ["tb/txg_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset"]

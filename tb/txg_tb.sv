@@ -124,7 +124,10 @@ module txg_tb;
   );
 
   // CLOCK GENERATION
+  // The partition resets come out of a register pipeline that powers up in a random state, so
+  // the assertions stay off until the core reset has reached every partition.
   initial begin
+    $assertoff;
     clk = 0;
     pclk = 0;
     rst_n = 0;
@@ -324,6 +327,7 @@ module txg_tb;
     presetn = 1;
     @(posedge clk);
     #(period_ns / 4);
+    $asserton;
     rst_n = 1;
     cycles(40);
     powered = 1;

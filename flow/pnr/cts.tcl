@@ -188,18 +188,21 @@ foreach macro $macro_buffers {
 }
 
 # INSERTION DELAY
-# Every partition is clocked 200 ps (+-10) after its clock pin at SS, so that
-# the top balances one figure. Buffers between the port and the tree's root
+# Every partition is clocked 330 ps (+-10) after its clock pin at SS, so that
+# the top balances one figure. The combine's gated trees set the figure: its
+# response and sum-table registers sit behind clock gates that the builder
+# clocks from the root, and its tree came out at 317 ps as built (run 09),
+# against 150 to 180 ps for the slice's. Buffers between the port and the tree's root
 # make up what the tree lacks, register files included. Each buffer takes the
 # size and threshold that bring the mean nearest the target, and none is added
 # once another would not bring it nearer.
-set target 200.0
+set target 330.0
 set delay_masters {}
 foreach name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL} {
   lappend delay_masters [$db findMaster $name]
 }
 set added 0
-while {$added < 8} {
+while {$added < 12} {
   set before [mean_latency SS]
   set feed [odb::dbNet_create $block clk_delay_$added]
   set delay [odb::dbInst_create $block [lindex $delay_masters 0] clk_delay_buffer_$added]

@@ -1,33 +1,51 @@
 source [file dirname [info script]]/corners.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
-load_corners 5_route.odb {SS FF}
-set_flow_dont_use
-foreach corner {SS FF} {
+
+# ROUTED DATABASE
+# The extracted wires are read ahead of the SDC, as sign-off reads them. The
+# port delays count from the register nearest the mean clock arrival, chosen
+# when the SDC is read. Chosen on unannotated wires it stood 6 ps early at FF,
+# and the flow read hold at the output ports 4.8 ps better than sign-off.
+set corners {SS FF}
+source $platform/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [corner_libraries $corner] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build/5_route.odb
+foreach corner $corners {
   read_spef -corner $corner $build/5_route.spef
 }
+read_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal [dict get $routing_layers $level] -clock M4-M5
+set_wire_rc -clock -layer M5
+set_flow_dont_use
 
 set block [ord::get_db_block]
-set ss [sta::find_scene SS]
-set ff [sta::find_scene FF]
 
 # VIOLATIONS
 # The routed database is timed on its extracted wires, shift paths included.
 # Hold keeps 10 ps inside the partition, because flat timing across the
 # levels reads it 4 to 6 ps worse than the partition alone. A round runs
-# where setup fails or hold is under that margin.
+# where setup fails, hold is under that margin, a slew or load limit is
+# broken, or a net must be routed again.
 set hold_goal 10.0
 free_scan_enable
 report_corner_slack "Routed"
+set ss [sta::find_scene SS]
+set ff [sta::find_scene FF]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene $ss max]]
 set hold_slack [expr {min([sta::time_sta_ui [sta::worst_slack_scene $ff min]],
                           [sta::time_sta_ui [sta::worst_slack_scene $ss min]])}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "Routed: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
 
 # ROUTER MARKERS
-# The detailed router's late iterations can stall where a global route crossed
-# a register file on M4 (the gcells of the files' pins read as full, so the
-# global router saw no cost in going on through the file). Every signal net
-# named in the last markers is routed again with the round, globally too.
+# Every signal net named in the detailed router's last markers is routed again.
 set marker_nets {}
 file delete -force $build/5_eco_drc.rpt
 if {[file exists $build/5_route_drc.rpt]} {
@@ -49,7 +67,66 @@ if {[file exists $build/5_route_drc.rpt]} {
 }
 puts "Nets in the router's last markers: [dict size $marker_nets]"
 
-if {$setup_slack < 0 || $hold_slack < $hold_goal || [dict size $marker_nets]} {
+# GUIDES ACROSS MACROS
+# A macro's pin grid cells read capacity 0, and where its channels are full
+# the global router accepts overflow straight across the macro on M2 to M4.
+# The detailed router then shorts to the macro's obstruction and supply pins.
+# A guide on a layer that the macro obstructs, inside its outline less one
+# grid cell on every side, marks such a net.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set macro_bodies {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    dict set layers [[$obstruction getTechLayer] getName] 1
+  }
+  set box [$inst getBBox]
+  lappend macro_bodies [list [dict keys $layers] [expr {[$box xMin] + $gcell}] [expr {[$box yMin] + $gcell}] \
+    [expr {[$box xMax] - $gcell}] [expr {[$box yMax] - $gcell}]]
+}
+
+proc guides_across_macros {nets} {
+  set found {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set box [$guide getBox]
+      foreach body $::macro_bodies {
+        lassign $body layers x_min y_min x_max y_max
+        if {$layer in $layers && [$box xMax] > $x_min && [$box xMin] < $x_max &&
+            [$box yMax] > $y_min && [$box yMin] < $y_max} {
+          dict set found $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set signal_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+    lappend signal_nets $net
+  }
+}
+set crossing_nets [guides_across_macros $signal_nets]
+puts "Nets whose guides cross a macro: [llength $crossing_nets]"
+
+# An unconverged route leaves thousands of marked nets, which this stage cannot
+# route again one by one. It then keeps the routed database as it stands, with
+# its markers.
+set marker_limit 2000
+if {[dict size $marker_nets] > $marker_limit} {
+  puts "ECO: [dict size $marker_nets] nets in the router's markers, over $marker_limit; the route stands as it is"
+  file copy -force $build/5_route_drc.rpt $build/5_eco_drc.rpt
+} elseif {$setup_slack < 0 || $hold_slack < $hold_goal || $electrical || [dict size $marker_nets] ||
+    [llength $crossing_nets]} {
   # Every cell as it stands, to find what the repair adds, resizes or moves
   remove_fillers
   set before {}
@@ -57,24 +134,124 @@ if {$setup_slack < 0 || $hold_slack < $hold_goal || [dict size $marker_nets]} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
-  # REPAIR
-  # Unchanged cells are locked, so that legalization moves only new and
-  # resized ones. Buffers are never removed, which keeps every old net.
-  global_route -start_incremental
-  # A pin taken off its net and put back marks the net for the incremental
-  # global route.
-  foreach net [dict keys $marker_nets] {
-    foreach iterm [lrange [$net getITerms] 0 0] {
-      $iterm disconnect
-      $iterm connect $net
+  # LONG WIRES
+  # A slew violation on the extracted wires comes from a long wire that
+  # detours around the register files. Its own resistance breaks the limit
+  # whatever drives it, and repair_design, whose estimate takes the straight
+  # path and whose changes drop a net's extracted wires, leaves it. A buffer
+  # halfway between the driver and the loads splits each such wire first.
+  # Clock nets are left to the tree.
+  report_check_types -max_slew -violators > $build/5_eco_slew.rpt
+  set long_nets {}
+  set far_loads {}
+  set report [open $build/5_eco_slew.rpt]
+  foreach line [split [read $report] "\n"] {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[string match "*VIOLATED*" $line] && [llength $pin] && ![sta::is_clock $pin]} {
+      set net [get_nets -of_objects $pin]
+      dict set long_nets [get_full_name $net] $net
+      if {[get_property $pin direction] eq "input"} {
+        dict lappend far_loads [get_full_name $net] $pin
+      }
     }
   }
+  close $report
+
+  # Only the far loads that break the limit move behind the buffer. A load
+  # beside the driver breaks it only through the driver's own slew, which the
+  # split mends too.
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  dict for {name net} $long_nets {
+    set driver {}
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {![llength $driver] || ![dict exists $far_loads $name]} {
+      continue
+    }
+    set distances {}
+    foreach pin [dict get $far_loads $name] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend distances [list $pin $x $y [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]]
+    }
+    set farthest [tcl::mathfunc::max {*}[lmap load $distances {lindex $load 3}]]
+    set loads [lmap load $distances {expr {[lindex $load 3] > $farthest / 2 ? $load : [continue]}}]
+    set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    set location [list [expr {([lindex $driver 0] + $load_x) / (2.0 * $dbu)}] \
+                       [expr {([lindex $driver 1] + $load_y) / (2.0 * $dbu)}]]
+    insert_buffer -load_pins [lmap load $loads {lindex $load 0}] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location $location -buffer_name split_buffer -net_name split_net
+    incr split
+  }
+  puts "Long wires split: $split"
+
+  # REPAIR
+  # Extracted slews run up to a fifth over the global route's estimate, so
+  # slew is repaired with that much margin. Buffers are never removed, which
+  # keeps every old net.
+  repair_design -slew_margin 20
   if {$setup_slack < 0} {
     repair_timing -setup -repair_tns 100 -skip_buffer_removal
   }
-  if {$hold_slack < $hold_goal} {
-    repair_timing -hold -hold_margin [expr {$hold_goal + 2}] -skip_buffer_removal
+  repair_timing -hold -hold_margin [expr {$hold_goal + 2}] -skip_buffer_removal
+
+  # HOLD LEFT OVER
+  # repair_timing -hold gives up on an endpoint whose setup slack cannot take
+  # the buffer it would choose (RSZ-0064). Such an endpoint gets one BUFx2 of
+  # its own, ahead of a port's own buffer where the endpoint is a port, in the
+  # fastest flavour that lifts hold past the goal. Setup keeps 12 ps on this
+  # estimate, since routing took 7 ps more of it on the slice's rr_valid.
+  set left {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 20 -endpoint_path_count 1] {
+    lappend left [$path pin]
   }
+  set mended 0
+  foreach endpoint $left {
+    set pin $endpoint
+    set port [$block findBTerm [get_full_name $pin]]
+    if {$port ne "NULL"} {
+      foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inputs [lmap input [[$iterm getInst] getITerms] {
+            expr {[$input isInputSignal] ? [$input getName] : [continue]}
+          }]
+          if {[llength $inputs] == 1} {
+            set pin [get_pins [lindex $inputs 0]]
+          }
+        }
+      }
+    }
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name hold_left_buffer -net_name hold_left_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set best {}
+    foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+      replace_cell $buffer $cell
+      set hold [get_property $endpoint slack_min]
+      set setup [get_property $endpoint slack_max]
+      puts [format "Hold left at %s with %s: hold %.1f ps, setup %.1f ps" [get_full_name $endpoint] $cell $hold $setup]
+      if {$setup >= 12 && (![llength $best] || $hold > [lindex $best 1])} {
+        set best [list $cell $hold]
+      }
+      if {$setup >= 12 && $hold >= $hold_goal + 1} {
+        break
+      }
+    }
+    if {[llength $best]} {
+      replace_cell $buffer [lindex $best 0]
+      puts "Hold left at [get_full_name $endpoint]: [lindex $best 0] kept"
+      incr mended
+    } else {
+      replace_cell $buffer BUFx2_ASAP7_75t_SL
+    }
+  }
+  puts "Hold endpoints mended by hand: $mended of [llength $left]"
+
+  # Unchanged cells are locked, so that legalization moves only new and
+  # resized ones.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -90,7 +267,9 @@ if {$setup_slack < 0 || $hold_slack < $hold_goal || [dict size $marker_nets]} {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets on a new, resized or moved cell lose their wires and are routed again.
+  # NETS ROUTED AGAIN
+  # Nets on a new, resized or moved cell, the marked nets and those whose
+  # guides cross a macro lose their wires.
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -105,7 +284,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_goal || [dict size $marker_nets]} {
       }
     }
   }
-  foreach net [dict keys $marker_nets] {
+  foreach net [concat [dict keys $marker_nets] $crossing_nets] {
     dict set touched $net 1
   }
   foreach net [dict keys $touched] {
@@ -115,7 +294,14 @@ if {$setup_slack < 0 || $hold_slack < $hold_goal || [dict size $marker_nets]} {
     }
   }
   puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/5_eco_congestion.rpt
+
+  # GLOBAL ROUTE
+  # The global router keeps no state in the database, so an incremental route
+  # in a new session routes nothing (run 09). A plain global route here takes
+  # only the nets without wires, and sees every wired net's track as free.
+  global_route -allow_congestion -congestion_report_file $build/5_eco_congestion.rpt
+  set crossing_nets [guides_across_macros [dict keys $touched]]
+  puts "Rerouted nets whose guides cross a macro: [llength $crossing_nets]"
 
   # ROUTING AND FILL
   # Eight iterations: from the ninth on, an iteration over the whole block
@@ -129,13 +315,13 @@ if {$setup_slack < 0 || $hold_slack < $hold_goal || [dict size $marker_nets]} {
   check_placement -verbose
   global_connect
 } else {
-  puts "ECO: setup and hold meet their margins, the routed database stands"
+  puts "ECO: the routed database meets its margins and stands"
 }
 
 write_stage 5_eco.odb
 
 # REPORT
-extract_routed $build/5_eco.spef {SS FF}
+extract_routed $build/5_eco.spef $corners
 puts "=== $level ECO"
 set violations 0
 if {[file exists $build/5_eco_drc.rpt]} {
@@ -146,8 +332,10 @@ if {[file exists $build/5_eco_drc.rpt]} {
 puts "router violations after the ECO: $violations"
 set antenna_violations [check_antennas -report_file $build/5_eco_antenna.rpt]
 puts "antenna violations $antenna_violations"
-report_clock_figures {SS FF}
+report_clock_figures $corners
 report_hold_share
+puts "Extracted: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_corner_slack "Extracted, scan_en free"
 hold_scan_enable
 report_corner_slack "Extracted, functional mode"

@@ -1,32 +1,7 @@
-source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/top_views.tcl
 source [file dirname [info script]]/fences.tcl
 set start [clock seconds]
-
-# VIEWS
-# The partitions are timed by their final views, one per corner. Until those
-# exist the placement view stands in at both corners, and the tap report says
-# so.
-set view_notes {}
-define_corners SS FF
-source $platform/liberty_suppressions.tcl
-foreach corner {SS FF} role {slow fast} {
-  foreach file [corner_libraries $corner] {
-    read_liberty -corner $corner $file
-  }
-  foreach partition $partitions {
-    set view [file dirname $build]/$partition/${partition}_$role.lib
-    if {![file exists $view]} {
-      set view [file dirname $build]/$partition/$partition.lib
-      lappend view_notes "$partition at $corner: placement view"
-    }
-    read_liberty -corner $corner $view
-  }
-}
-read_db $build/3_scan.odb
-read_constraints
-source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_flow_dont_use
+load_top 3_scan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -192,89 +167,6 @@ set_wire_rc -clock -layers {M6 M7}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc tap_arrival {tap corner} {
-  set gate [dict get $::taps $tap]
-  return [pin_latency [$gate getName]/CLK $corner]
-}
-
-# MATCHED TAPS
-# The combine, band-part and ungated taps sit nearer the root than the slice
-# taps. Each gets a chain of buffers ahead of its clock pin, one at a time,
-# for as long as another brings its arrival nearer the slices' mean. The last
-# buffer then takes the size and threshold that land nearest. Nearness is the
-# larger miss of SS and FF, since a buffer chain speeds up more than the
-# slices' wires at FF. Every trial is a full timing update, so the sizes
-# tried are few.
-set slice_taps {u_slice0 u_slice1 u_slice2 u_slice3}
-proc slice_mean {corner} {
-  set values [lmap tap $::slice_taps {tap_arrival $tap $corner}]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-set chain_master [$db findMaster BUFx4_ASAP7_75t_R]
-set trim_masters [lmap name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {$db findMaster $name}]
-
-proc miss {arrival_of target} {
-  return [tcl::mathfunc::max \
-    [expr {abs([{*}$arrival_of SS] - [lindex $target 0])}] \
-    [expr {abs([{*}$arrival_of FF] - [lindex $target 1])}]]
-}
-
-proc match_tap {name pin arrival_of target} {
-  set added {}
-  set error [miss $arrival_of $target]
-  while {[llength $added] < 12} {
-    set input [$pin getNet]
-    lassign [[$pin getInst] getLocation] x y
-    set feed [odb::dbNet_create $::block ${name}_delay_[llength $added]]
-    set delay [new_cell $::chain_master ${name}_delay_buffer_[llength $added] $x $y]
-    $pin disconnect
-    [$delay findITerm A] connect $input
-    [$delay findITerm Y] connect $feed
-    $pin connect $feed
-    estimate_parasitics -placement
-    set next [miss $arrival_of $target]
-    if {$next >= $error} {
-      $pin disconnect
-      $pin connect $input
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $feed
-      estimate_parasitics -placement
-      break
-    }
-    lappend added $delay
-    set error $next
-  }
-  if {[llength $added]} {
-    set last [lindex $added end]
-    set best [list $error $::chain_master]
-    foreach master $::trim_masters {
-      $last swapMaster $master
-      estimate_parasitics -placement
-      set trial [miss $arrival_of $target]
-      if {$trial < [lindex $best 0]} {
-        set best [list $trial $master]
-      }
-    }
-    $last swapMaster [lindex $best 1]
-    estimate_parasitics -placement
-  }
-  return [llength $added]
-}
-
-set target [list [slice_mean SS] [slice_mean FF]]
-puts [format "Slice taps: mean arrival %.1f ps at SS, %.1f ps at FF" {*}$target]
-foreach tap {u_combine west east} {
-  set gate [dict get $taps $tap]
-  set added [match_tap htree_$tap [$gate findITerm CLK] [list tap_arrival $tap] $target]
-  puts [format "Tap %s: %d delay buffers" $tap $added]
-}
-dict set taps ungated $ungated_buffer
-proc ungated_arrival {corner} {
-  return [pin_latency htree_ungated/A $corner]
-}
-set added [match_tap htree_ungated [$ungated_buffer findITerm A] ungated_arrival $target]
-puts [format "Tap ungated: %d delay buffers" $added]
-
 # TREES BELOW THE BAND TAPS
 # The band parts' registers get trees of their own below their taps, local
 # clock gates included. The partitions' tap nets are single wires to a pin.
@@ -319,6 +211,301 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# MATCHED TAPS
+# The combine, band-part and ungated taps sit nearer the root than the slice
+# taps. Each gets a chain of delay buffers ahead of its clock pin, one at a
+# time, each of the size and threshold that lands nearest, for as long as
+# another brings its arrival nearer the slices' mean. Nearness is the larger
+# miss of SS and FF, since a buffer chain speeds up more than the slices'
+# wires at FF. Every trial is a full timing update, so the sizes tried are
+# few.
+# The taps are matched on legal positions. The band parts' gates stand in
+# dense rows, and matched before legalisation they moved by up to 33 um and
+# came out up to 42 ps off. The new buffers are legalised after each round,
+# and a second round takes up what their moves left.
+set slice_taps {u_slice0 u_slice1 u_slice2 u_slice3}
+proc tap_arrival {tap corner} {
+  set gate [dict get $::taps $tap]
+  return [pin_latency [$gate getName]/CLK $corner]
+}
+proc slice_mean {corner} {
+  set values [lmap tap $::slice_taps {tap_arrival $tap $corner}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set delay_masters [lmap name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
+  $db findMaster $name
+}]
+
+proc miss {arrival_of target} {
+  return [tcl::mathfunc::max \
+    [expr {abs([{*}$arrival_of SS] - [lindex $target 0])}] \
+    [expr {abs([{*}$arrival_of FF] - [lindex $target 1])}]]
+}
+
+# A delay buffer goes on the net ahead of a pin, where the pin's cell stands.
+set delay_count 0
+proc insert_ahead {pin name {master ""}} {
+  if {$master eq ""} {
+    set master [lindex $::delay_masters 0]
+  }
+  set input [$pin getNet]
+  lassign [[$pin getInst] getLocation] x y
+  set index [incr ::delay_count]
+  set feed [odb::dbNet_create $::block ${name}_delay_$index]
+  set delay [new_cell $master ${name}_delay_buffer_$index $x $y]
+  $pin disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $feed
+  $pin connect $feed
+  return $delay
+}
+
+proc remove_ahead {pin delay} {
+  set input [[$delay findITerm A] getNet]
+  set feed [$pin getNet]
+  $pin disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $feed
+  $pin connect $input
+}
+
+# Buffers are added while one brings the miss down, each of the size that
+# brings it down most. The pin's arrival is what miss_of measures.
+proc add_delays {name pin miss_of limit} {
+  set added 0
+  set error [{*}$miss_of]
+  while {$added < $limit} {
+    set delay [insert_ahead $pin $name]
+    set best {}
+    foreach master $::delay_masters {
+      $delay swapMaster $master
+      estimate_parasitics -placement
+      set trial [{*}$miss_of]
+      if {$best eq {} || $trial < [lindex $best 0]} {
+        set best [list $trial $master]
+      }
+    }
+    if {[lindex $best 0] >= $error} {
+      remove_ahead $pin $delay
+      estimate_parasitics -placement
+      break
+    }
+    $delay swapMaster [lindex $best 1]
+    estimate_parasitics -placement
+    set error [lindex $best 0]
+    incr added
+  }
+  return $added
+}
+
+proc legalise {} {
+  join_fences
+  detailed_placement -max_displacement {80 80}
+  estimate_parasitics -placement
+}
+
+dict set taps ungated $ungated_buffer
+proc gate_pin {tap} {
+  set gate [dict get $::taps $tap]
+  return [expr {$tap eq "ungated" ? [$gate findITerm A] : [$gate findITerm CLK]}]
+}
+proc gate_arrival {tap corner} {
+  set pin [gate_pin $tap]
+  return [pin_latency [[$pin getInst] getName]/[[$pin getMTerm] getName] $corner]
+}
+foreach round {1 2} {
+  set target [list [slice_mean SS] [slice_mean FF]]
+  puts [format "Round %d, slice taps: mean arrival %.1f ps at SS, %.1f ps at FF" $round {*}$target]
+  foreach tap {u_combine west east ungated} {
+    if {$round == 2 && [miss [list gate_arrival $tap] $target] < 5.0} {
+      continue
+    }
+    set added [add_delays htree_$tap [gate_pin $tap] [list miss [list gate_arrival $tap] $target] 12]
+    puts [format "Round %d, tap %s: %d delay buffers, %.1f ps at SS, %.1f ps at FF" $round $tap $added \
+      [gate_arrival $tap SS] [gate_arrival $tap FF]]
+  }
+  legalise
+}
+
+# BAND PART LATENCY
+# Every partition is clocked 330 ps after its clock pin at SS (its clock tree
+# stage sets that figure), so the band parts' registers are clocked as long
+# after their tap: the gate's output, or the ungated buffer's. The figure at
+# FF is 330 ps scaled by the partitions' own ratio, the mean of their views'
+# clock-tree paths at FF over that at SS, or 0.6 while only placement views
+# exist. A chain of delay buffers between the tap and its tree makes up what
+# the tree lacks, matched on the larger of the two corners' misses: the
+# ungated tree spans the band and is slower at FF than the others, and
+# matched at SS alone its port registers came out 58 ps after the mean at FF,
+# where the port budgets count from.
+set partition_latency 330.0
+proc clock_tree_mid {view} {
+  set file [open $view]
+  set lines [split [read $file] "\n"]
+  close $file
+  set start [lsearch -regexp $lines {^\s*pin\("?clk"?\)}]
+  set values {}
+  foreach line [lrange $lines $start [expr {$start + 30}]] {
+    if {[regexp {values\("([\d.]+)"\)} $line -> value]} {
+      lappend values $value
+    }
+  }
+  if {$start < 0 || [llength $values] < 4} {
+    return {}
+  }
+  lassign $values min_rise min_fall max_rise max_fall
+  return [expr {($min_rise + $max_rise) / 2}]
+}
+
+set ratios {}
+foreach partition $partitions {
+  if {$partition in $placement_views} {
+    continue
+  }
+  set slow [clock_tree_mid [partition_view $partition slow]]
+  set fast [clock_tree_mid [partition_view $partition fast]]
+  if {$slow ne {} && $fast ne {} && $slow > 0} {
+    lappend ratios [expr {$fast / $slow}]
+  }
+}
+set fast_ratio [expr {[llength $ratios] ? [tcl::mathop::+ {*}$ratios] / [llength $ratios] : 0.6}]
+set band_latency [dict create SS $partition_latency FF [expr {$partition_latency * $fast_ratio}]]
+puts [format "Band part latency targets: %.1f ps at SS, %.1f ps at FF (ratio %.3f from %d views)" \
+  [dict get $band_latency SS] [dict get $band_latency FF] $fast_ratio [llength $ratios]]
+
+proc tap_output {tap} {
+  set gate [dict get $::taps $tap]
+  return [expr {$tap eq "ungated" ? [$gate findITerm Y] : [$gate findITerm GCLK]}]
+}
+
+# Register clock pins below a net, through buffers, inverters and gates.
+proc tap_registers {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [sinks $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [$inst getName]/CLK
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_mean {pins latencies} {
+  set values {}
+  foreach pin $pins {
+    if {[dict exists $latencies $pin]} {
+      lappend values [dict get $latencies $pin]
+    }
+  }
+  if {![llength $values]} {
+    error "no latency found for the tap's registers ([lindex $pins 0] ...)"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Miss of a pin's arrival against a target per corner, the larger of the two.
+proc corner_miss {pin target} {
+  return [tcl::mathfunc::max {*}[lmap corner {SS FF} {
+    expr {abs([pin_latency $pin $corner] - [dict get $target $corner])}
+  }]]
+}
+
+# A latency chain is long, so its length comes from the first buffer's delay
+# at SS and is then corrected one buffer at a time, rather than trying every
+# size at every step. The last buffer takes the size that lands nearest.
+set chain_master [$db findMaster BUFx2_ASAP7_75t_R]
+proc add_chain {name pin target} {
+  set pin_name [pin_name $pin]
+  set start [pin_latency $pin_name SS]
+  set chain [list [insert_ahead $pin $name $::chain_master]]
+  estimate_parasitics -placement
+  set step [expr {max([pin_latency $pin_name SS] - $start, 1.0)}]
+  set length [expr {min(max(1, round(([dict get $target SS] - $start) / $step)), 40)}]
+  while {[llength $chain] < $length} {
+    lappend chain [insert_ahead $pin $name $::chain_master]
+  }
+  estimate_parasitics -placement
+  set error [corner_miss $pin_name $target]
+  foreach direction {-1 1} {
+    while {[llength $chain] > 1} {
+      if {$direction > 0} {
+        lappend chain [insert_ahead $pin $name $::chain_master]
+      } else {
+        remove_ahead $pin [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+      }
+      estimate_parasitics -placement
+      set next [corner_miss $pin_name $target]
+      if {$next < $error} {
+        set error $next
+        continue
+      }
+      if {$direction > 0} {
+        remove_ahead $pin [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+      } else {
+        lappend chain [insert_ahead $pin $name $::chain_master]
+      }
+      estimate_parasitics -placement
+      break
+    }
+  }
+  set last [lindex $chain end]
+  set best [list $error $::chain_master]
+  foreach master $::delay_masters {
+    $last swapMaster $master
+    estimate_parasitics -placement
+    set trial [corner_miss $pin_name $target]
+    if {$trial < [lindex $best 0]} {
+      set best [list $trial $master]
+    }
+  }
+  $last swapMaster [lindex $best 1]
+  estimate_parasitics -placement
+  return [list [llength $chain] [lindex $best 0]]
+}
+
+# The chain grows ahead of the tree's first cell. The registers' mean stays
+# at a fixed offset from that cell's arrival, so the target is carried over
+# to it once.
+set band_registers {}
+set latencies [dict create SS [register_latencies SS] FF [register_latencies FF]]
+foreach tap {west east ungated} {
+  set output [tap_output $tap]
+  set pins [tap_registers [$output getNet]]
+  dict set band_registers $tap $pins
+  set first [lindex [sinks [$output getNet]] 0]
+  set others [lrange [sinks [$output getNet]] 1 end]
+  set target {}
+  foreach corner {SS FF} {
+    set offset [expr {[registers_mean $pins [dict get $latencies $corner]] - [pin_latency [pin_name $first] $corner]}]
+    dict set target $corner [expr {[pin_latency [pin_name $output] $corner] + [dict get $band_latency $corner] - $offset}]
+  }
+  lassign [add_chain htree_${tap}_latency $first $target] added miss
+  # Any other load of the tap net moves onto the chain's end beside the first.
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect [$first getNet]
+  }
+  puts [format "Tap %s: %d latency buffers, %.1f ps from the targets" $tap $added $miss]
+}
+legalise
+
 # TAP REPORT
 # Arrival at each root gate's clock pin and at the end of its tap (the
 # partition's clock pin, or the gate's output for a band part), at SS and FF,
@@ -347,7 +534,7 @@ foreach {tap gate} $taps {
   # partition, so the arrival at the pin means something only with the final
   # views.
   foreach corner {SS FF} {
-    if {[string match u_* $tap] && [llength $view_notes]} {
+    if {[string match u_* $tap] && [[[$block findInst $tap] getMaster] getName] in $placement_views} {
       lappend row -
     } else {
       lappend row [format %.1f [pin_latency $end_pin $corner]]
@@ -362,6 +549,17 @@ foreach corner {SS FF} column {0 1} {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+# The band parts' registers below their taps, against the partitions' latency.
+set latencies_ss [register_latencies SS]
+set latencies_ff [register_latencies FF]
+foreach tap {west east ungated} {
+  set pins [dict get $band_registers $tap]
+  set output [pin_name [tap_output $tap]]
+  set ss [registers_mean $pins $latencies_ss]
+  set ff [registers_mean $pins $latencies_ff]
+  both [format "note: %s registers (%d) mean %.1f ps at SS, %.1f ps at FF, %.1f and %.1f after the tap" \
+    $tap [llength $pins] $ss $ff [expr {$ss - [pin_latency $output SS]}] [expr {$ff - [pin_latency $output FF]}]]
+}
 foreach note $view_notes {
   both "note: $note"
 }
@@ -372,8 +570,9 @@ close $report
 # from the registers' mean arrival. Nothing is repaired here.
 set ::clock_tree_built 1
 read_constraints
+leave_out_placement_views
 estimate_parasitics -placement
-report_corner_slack "With the H-tree"
+report_top_slack "With the H-tree"
 report_checks -path_delay max -scenes SS -digits 1 -format end -group_path_count 5
 report_checks -path_delay min -scenes FF -digits 1 -format end -group_path_count 5
 

@@ -74,9 +74,15 @@ proc place_near {name layer edge position used_name} {
   set positions [tracks $layer]
   set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
   set nearest [expr {round(($position * $::dbu - [lindex $positions 0]) / $pitch)}]
+  # A pin within 1 um of a corner has no room for its wire inside the die
+  # (DRT-0255 on the combine's corner pins), so the search stops short of it.
+  set length [expr {$edge in {top bottom} ? $::width : $::height}]
+  set low [expr {round(1.0 * $::dbu)}]
+  set high [expr {round(($length - 1.0) * $::dbu)}]
   for {set step 0} {$step < [llength $positions]} {incr step} {
     foreach index [list [expr {$nearest + $step}] [expr {$nearest - $step}]] {
-      if {$index >= 0 && $index < [llength $positions] && ![dict exists $used $index]} {
+      if {$index >= 0 && $index < [llength $positions] && ![dict exists $used $index] &&
+          [lindex $positions $index] >= $low && [lindex $positions $index] <= $high} {
         dict set used $index 1
         place_edge_pin $name $layer $edge [lindex $positions $index]
         return

@@ -77,10 +77,14 @@ if {$step eq "global"} {
 # and its late iterations do not clear them (the slice stood at 28 markers
 # from the 13th iteration to the 16th, an hour in). Routing stops after ten
 # iterations, and the ECO stage routes the marked nets again, globally too.
+# The combine's first iteration left 54,716 violations, mostly on M2 and M3,
+# with 24 GB in use, so its pass stops after three iterations to give a routed
+# database whose violations are all known. Its routing is not converged.
+set iterations [dict get {txg_slice 10 txg_combine 3} $level]
 detailed_route \
   -output_drc $build/5_route_drc.rpt \
-  -drc_report_iter_step 4 \
-  -droute_end_iter 10 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $iterations \
   -verbose 1
 set antenna_violations [check_antennas -report_file $build/5_route_antenna.rpt]
 

@@ -74,6 +74,35 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Clock branch of a clock pin: the nearest clock gate upstream, traced back
+# through buffers and inverters, or the root port where no gate lies between.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # CLOCK GATES
 # Shift mode needs every gate open, so each test enable must hang on the
 # scan_en tree.
@@ -173,13 +202,45 @@ proc edge_frame {x y} {
   }
 }
 
+# CLOCK BRANCHES
+# Flops behind different clock gates arrive at different points of the tree,
+# and a shift path between them needs hold buffers: in the combine's first
+# tree, 6,701 of the 6,849 SI pins that took hold buffers were fed from a flop
+# behind another gate, and 148 from one behind the same gate. So within each
+# window of consecutive flops along a half strip the flops of one branch
+# (gate, or the ungated root) run together, in order of distance, and each
+# window starts on the branch that the window before ended on. The window
+# bounds the extra wire.
 set located {}
 dict for {root flops} $domains {
   foreach inst $flops {
     lassign [$inst getLocation] x y
     lappend located [list $inst {*}[edge_frame $x $y] $root \
-      [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [clock_branch [$inst findITerm CLK]]]
   }
+}
+
+set branch_window [expr {[info exists ::env(BRANCH_WINDOW)] ? $::env(BRANCH_WINDOW) : 32}]
+proc order_by_branch {entries direction} {
+  set entries [lsort -integer -$direction -index 2 $entries]
+  set ordered {}
+  set last ""
+  for {set first 0} {$first < [llength $entries]} {incr first $::branch_window} {
+    set branches {}
+    foreach entry [lrange $entries $first [expr {$first + $::branch_window - 1}]] {
+      dict lappend branches [lindex $entry 5] $entry
+    }
+    # The window starts on the branch that the one before ended on.
+    set names [dict keys $branches]
+    if {$last in $names} {
+      set names [concat [list $last] [lsearch -all -inline -not -exact $names $last]]
+    }
+    foreach name $names {
+      lappend ordered {*}[dict get $branches $name]
+      set last $name
+    }
+  }
+  return $ordered
 }
 
 set chains {}
@@ -195,8 +256,8 @@ dict for {root flops} $domains {
     set last [expr {(($strip + 1) * $size) / $share - 1}]
     set group [lrange $members $first $last]
     set half [expr {[llength $group] / 2}]
-    set outward [lsort -integer -increasing -index 2 [lrange $group 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 2 [lrange $group $half end]]
+    set outward [order_by_branch [lrange $group 0 [expr {$half - 1}]] increasing]
+    set inward [order_by_branch [lrange $group $half end] decreasing]
     set order {}
     foreach entry [concat $outward $inward [list [lindex $tails $strip]]] {
       lappend order [lindex $entry 0]
@@ -391,7 +452,18 @@ write_verilog $build/3_scan.v
 
 # REPORT
 puts "=== $level scan"
-puts [format "%d flops in %d chains, longest %d, chain links %.0f um, %d long links buffered" $flop_count \
+set branch_changes 0
+foreach chain $chains {
+  set previous ""
+  foreach inst [lindex $chain 2] {
+    set branch [clock_branch [$inst findITerm CLK]]
+    if {$previous ne "" && $branch ne $previous} {
+      incr branch_changes
+    }
+    set previous $branch
+  }
+}
+puts [format "%d flops in %d chains, longest %d, chain links %.0f um, %d long links buffered, %d links between clock branches" $flop_count \
   [llength $chains] [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 2]}]] \
-  [expr {double($link_length) / $dbu}] $links]
+  [expr {double($link_length) / $dbu}] $links $branch_changes]
 puts "scan run time [expr {[clock seconds] - $start}] s"

@@ -11,8 +11,18 @@ proc set_driving_cell {args} {}
 set corner $::env(CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
-load_corners 6_final.odb [list $corner]
+
+# The extracted wires are read ahead of the SDC, as sign-off reads them, since
+# the port delays count from the register nearest the mean clock arrival,
+# chosen when the SDC is read (5.6 ps on a slice output at FF).
+source $platform/liberty_suppressions.tcl
+define_corners $corner
+foreach file [corner_libraries $corner] {
+  read_liberty -corner $corner $file
+}
+read_db $build/6_final.odb
 read_spef -corner $corner $build/6_final.spef
+read_constraints
 
 # The functional SDC holds the scan inputs at 0. The view keeps their checks,
 # so that the top can time its shift mode through the partition.

@@ -15,11 +15,12 @@ The picture is the placed top of run 10 (die 289.44 um square, band 129.6 um, 8 
 channels), drawn by `flow/pnr/picture.tcl` (`make picture`) as a placement-density map over
 the partitions.
 
-**The design is not signed off.** The slice is routed to GDS and its sign-off run fails on
-26 router markers, two supply shorts from the same wires, slew on 58 pins and the
-gate-level bench. The combine stops in detailed routing, and the top is placed, stitched
-and has its H-tree but no routed database. Flat timing, skew through the hierarchy,
-insertion delay and power wait for the final views of every level. The table gives what
+**The design is not signed off.** The slice is signed off (run 15, SIGNOFF PASS, 27
+checks). The combine is routed to GDS, but its detailed route is not converged (5,170
+router markers after four iterations), and its sign-off run fails on routing, DRC, LVS,
+setup (-215.5 ps at SS), slew and the register match against the RTL (run 16). The top is
+placed, stitched, has its H-tree and is being routed. Flat timing, skew through the
+hierarchy, insertion delay and power wait for the top's final views. The table gives what
 has been measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
@@ -29,21 +30,21 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | slice: sign-off slack passes in both modes, +3.5 ps in the flow after routing; combine -57.6 ps at global route (three clock-gating checks); top +23.4 ps placed, ideal clocks | 09, 10 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | slice: sign-off slack passes, +12.0 ps at FF in the flow; combine +5.8 ps at FF at global route; top not repaired | 09 |
-| SLVT share, each level | <= 32% | slice 21.1% routed; combine 7.8% placed; top 7.2% placed | 09, 10 |
-| Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% at the floorplan checkpoint (slice 54.4% routed) | 08 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | slice +9.6 ps (sign-off); combine -215.5 ps (sign-off, unconverged route, no ECO); top +23.4 ps placed, ideal clocks | 15, 16, 10 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | slice +10.8 ps (sign-off, shift at FF); combine +2.4 ps at FF (sign-off); top not yet routed | 15, 16 |
+| SLVT share, each level | <= 32% | slice 21.0%, combine 9.9% (final); top 7.2% placed | 15, 16, 10 |
+| Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% at the floorplan checkpoint (final: slice 54.5%, combine 64.0%) | 15, 16 |
 | Plain channels between partitions | <= 12 um | 8.04 um, measured on the top's database | 10 |
 | Tap arrival spread | 20 ps | 22.3 ps at SS, 19.4 ps at FF, against the partitions' placement views (miss) | 12 |
 | Skew through the hierarchy | 100 ps | not measured (flat timing needs every level's final netlist); inside the routed slice 47.8 ps | 09 |
-| Insertion delay | 595 ps | not measured; H-tree to the slice gates about 190 ps at SS, slice tree 210.4 ps, combine tree 306 ps against its 200 ps share | 09, 12 |
-| Hold buffers | < 8% of cell area | slice 2.4%, combine 7.4%, top not repaired | 09 |
+| Insertion delay | 595 ps | not measured flat; both partitions are clocked 330 ps after their pin (slice 328.7 ps, combine 351.1 ps routed), H-tree to the slice gates about 190 ps at SS | 15, 16, 12 |
+| Hold buffers | < 8% of cell area | slice 2.8%, combine 6.6%; top not repaired | 15, 16 |
 | Idle power | <= 15% of full load | not measured: needs the final netlists | |
-| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.69% (sign-off); others not measured | 09 |
+| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.65% (sign-off); top not measured | 15, 16 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
 | Last line to first header beat | <= 24 cycles | 24, no margin | bench, every run |
 | Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 13 |
-| Placed cells | about 111,000 | 20,387 per routed slice; combine 44,902 and top 43,529 synthesised; about 154,000 in all | 09, 13 |
+| Placed cells | about 111,000 | 20,564 per routed slice, 63,606 in the routed combine, top 43,529 synthesised; about 189,000 in all | 15, 16, 13 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI, 13 |
 
@@ -92,27 +93,22 @@ package `rumur`).
 
 ## Open items
 
-- Slice sign-off (`signoff/pending`): 26 router markers on M4 wires that the global router
-  laid across register files 2 to 4, where the files' pin gcells read as full, and the two
-  supply shorts they make in LVS; slew over 320 ps on 58 pins, which the ECO stage does
-  not repair; hold at sign-off 7.2 ps, under the 10 ps kept for flat timing.
-- The gate-level bench (`gatesim`) fails at time 0 from random and all-ones starts: the
-  combine's assertion on its output room fires before the reset pipeline has reached the
-  combine. The assertion needs a guard that a random power-up state cannot satisfy.
-- Combine: detailed routing stops on two pins that the pin stage puts on the die corner
-  (DRT-0255); a trial with the pins moved had 40,615 markers after its first iteration and
-  ran out of memory. Its clock tree is 306 ps deep against the partition's 200 ps, its port
-  registers spread over 41 ps, and the gating checks of `g_response[N]` miss by 57.6 ps
-  because their enables come straight from the `rrN_valid` inputs.
-- Top: no routed database (the first detailed iteration had 32,957 markers and ran out of
-  memory); the tree is not balanced against the partitions' final views and the tap spread
-  misses at SS; no hold repair; no shift simulation of the top's chains; no finish stage,
-  so `make signoff` fails at the top.
+- Combine: the detailed route is not converged (5,170 markers after four iterations; M2
+  and M3 at 71% and 72% of global-route capacity, final utilization 64.0% from 52.4% at
+  the floorplan). The hold repair at global route moves cells up to 18 um and undoes the
+  setup repair, so setup is -215.5 ps on the extracted wires, and the ECO stage does not
+  repair a route with over 2,000 marked nets. Its tree is 351 ps once routed (79 ps of
+  skew). The register match against the RTL (`rtl`) fails on registers that synthesis maps
+  from unpacked arrays without names (design review N12).
+- Top: routing, hold repair against the partitions' final views, the finish stage and the
+  sign-off run are in progress; the tap spread of run 12 (22.3 ps at SS) was measured
+  against placement views.
 - Flat timing, skew through the hierarchy, insertion delay and power are scripted
-  (`make check-targets`) and cannot run until every level has its final netlist and SPEF.
-- The placement checkpoints of the partitions are older than some shared flow scripts, so
-  make rebuilds them on the next run; the scripts' partition branches did not change.
-- Size: about 154,000 synthesised cells against about 111,000 (design review N4).
+  (`make check-targets`) and wait for the top's final netlist and SPEF.
+- Size: about 189,000 placed cells against about 111,000 (design review N4).
 - The latency from a segment's last line to its first header beat is 24 cycles, the limit
   (design review N3).
 - The merge's line-free queue keeps a second entry that never fills (design review N8).
+- A slice mutant (the rotator's `coarse_valid` without reset) survives: a reset of at least
+  two cycles clears it before any request, and the interface asks for eight (design
+  review N13).
