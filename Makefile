@@ -124,6 +124,24 @@ signoff:
 signoff-txg_top: final-txg_top $(foreach level,$(PARTITIONS),final-$(level))
 	signoff run -j $(THREADS) signoff/txg_top.toml
 
+# HAND-OFF VIEWS
+# Each level's views in one folder. The top's own LEF and Liberty are not written yet.
+HANDOFF := $(BUILD_ROOT)/handoff
+handoff_files = $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final.spef \
+  $(if $(filter $(PARTITIONS),$(1)),$(BUILD_ROOT)/$(1)/$(1).lef $(foreach role,slow typical fast,$(BUILD_ROOT)/$(1)/$(1)_$(role).lib)) \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for file in $(BUILD_ROOT)/$$level/6_final.gds $(BUILD_ROOT)/$$level/6_final.v $(BUILD_ROOT)/$$level/6_final.spef \
+	    $(BUILD_ROOT)/$$level/$$level.lef $(BUILD_ROOT)/$$level/$${level}_*.lib constraints/$$level.*.sdc; do \
+	    if [ -f $$file ]; then cp $$file $(HANDOFF)/$$level/; fi; \
+	  done; \
+	  ls $(HANDOFF)/$$level; \
+	done
+
 # TOP GLOBAL ROUTE TRIAL
 groute-txg_top: $(BUILD_ROOT)/txg_top/groute_trial.rpt
 

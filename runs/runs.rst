@@ -225,3 +225,12 @@ has a record of its own under the title "Run NN".
      - 1,231
      - 5,170
      - n/m
+   * - 17
+     - top and slice (bench only)
+     - gate-level runs from random starts, the slice's own bench and its mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
