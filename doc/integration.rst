@@ -132,7 +132,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``, for
-``txg_top``, ``txg_slice`` and ``txg_combine``.
+``txg_top``, ``txg_slice`` and ``txg_combine``. The top's own LEF and Liberty views are not
+written yet, so the top has its GDS, netlist, SPEF and SDC only.
 
 .. list-table::
    :header-rows: 1

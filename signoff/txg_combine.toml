@@ -1,6 +1,10 @@
 include = "signoff/txg_combine.limits.toml"
 design = "designs/txg_combine.json"
 
+# The power window: the workload's full-load window, or its idle one (-D window=idle).
+[vars]
+window = "full"
+
 [files]
 synth = "build/txg_combine/1_synth.v"
 odb = "build/txg_combine/6_final.odb"
@@ -78,8 +82,8 @@ reason = "the floorplan stage swaps every flop for its scan twin and the chains 
 
 [power]
 workload = "test=workload"
-from_ns = "full_start_ns"
-to_ns = "full_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # UNREAD INPUTS
 # The job-field port carries the whole job record. The combine derives the segment count and

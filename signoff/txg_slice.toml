@@ -1,6 +1,10 @@
 include = "signoff/txg_slice.limits.toml"
 design = "designs/txg_slice.json"
 
+# The power window: the workload's full-load window, or its idle one (-D window=idle).
+[vars]
+window = "full"
+
 [files]
 synth = "build/txg_slice/1_synth.v"
 odb = "build/txg_slice/6_final.odb"
@@ -58,8 +62,8 @@ reason = "the floorplan stage swaps every flop for its scan twin and the chains 
 
 [power]
 workload = "test=workload"
-from_ns = "full_start_ns"
-to_ns = "full_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # SLICE BENCH
 # The chip's bench sees a slice only through the combine, which ignores a response that

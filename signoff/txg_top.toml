@@ -2,6 +2,10 @@ include = "signoff/txg_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# The power window: the workload's full-load window, or its idle one (-D window=idle).
+[vars]
+window = "full"
+
 [files]
 synth = "build/txg_top/1_synth.v"
 odb = "build/txg_top/6_final.odb"
@@ -122,13 +126,7 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters a two-flop synchroniser in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the synchroniser flops are chain members whose D input scan_en deselects, so the reset pins reach no register"
-
 [power]
 workload = "test=workload"
-from_ns = "full_start_ns"
-to_ns = "full_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"

@@ -5,6 +5,23 @@ load_top 5_route.odb
 
 set block [ord::get_db_block]
 
+# NET NAMES
+# Verilog gives nets and instances one name space, so a net named as a cell
+# (htree_ungated, the ungated buffer and its output) would stop every reader of
+# the netlist. Such a net takes a suffix.
+set cell_names {}
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $cell_names [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Nets renamed apart from cells: $renamed"
+
 # FINAL DATABASE
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

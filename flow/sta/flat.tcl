@@ -100,7 +100,45 @@ if {![llength $missing]} {
   if {![info exists whole] || ![info exists partial]} {
     finish 1 "report_parasitic_annotation gave no count"
   }
-  set unannotated "parasitics unannotated $whole partial $partial"
+  # A driver with no load (a tree's dummy load cell, an unread input port) has no
+  # wire to annotate and is counted apart.
+  set loaded 0
+  set dangling 0
+  set section ""
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ unannotated} $name]} {
+      set section whole
+      continue
+    } elseif {[regexp {^Found \d+ partially} $name]} {
+      set section partial
+      continue
+    }
+    if {$section ne "whole" || $name eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+    }
+    if {$loads} {
+      incr loaded
+    } else {
+      incr dangling
+    }
+  }
+  if {$loaded + $dangling != $whole} {
+    finish 1 "report_parasitic_annotation listed [expr {$loaded + $dangling}] of $whole unannotated drivers"
+  }
+  set unannotated "parasitics unannotated $loaded partial $partial"
+  set dangling_figure "parasitics dangling $dangling"
 }
 
 # SLACK
@@ -116,7 +154,7 @@ foreach spef $missing {
   lappend figures "parasitics missing $spef"
 }
 if {$unannotated ne ""} {
-  lappend figures $unannotated
+  lappend figures $unannotated $dangling_figure
 }
 foreach {side name} {max setup min hold} {
   lappend figures "${name}_wns_ps [slack_figure [sta::worst_slack_cmd $side]]"

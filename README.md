@@ -68,9 +68,11 @@ package `rumur`).
 | `make place-txg_slice` (and `txg_combine`, `txg_top`) | floorplan, pins, macros, power grid and placement, one checkpoint a stage |
 | `make final-txg_slice` (and `txg_combine`) | scan, clock tree, global and detailed route, ECO, GDS, LEF, netlist, SPEF and a Liberty view per corner |
 | `make scan-sim-txg_slice`, `make signoff-txg_slice` (and `txg_combine`) | the scan shift simulation, and the sign-off run of the level |
-| `make scan-txg_top htree-txg_top route-txg_top` | the top's scan stitching, H-tree with its tap report, and routing |
+| `make scan-txg_top htree-txg_top repair-txg_top` | the top's scan stitching, H-tree with its tap report, and repair of its own paths against the partitions' final views |
+| `make global-route-txg_top route-txg_top final-txg_top`, `make signoff-txg_top` | the top's global and detailed routing, its GDS with the partitions merged, netlist and SPEF, and its sign-off run |
+| `make handoff` | every level's views (GDS, netlist, SPEF, SDC, and for the partitions LEF and Liberty) in `build/handoff/LEVEL/` |
 | `make groute-txg_top`, `make picture` | the top's global-route trial, and the layout picture |
-| `make signoff` | every level to GDS and its sign-off run, then the project's own scripts (hours; fails at the top until it has a finish stage) |
+| `make signoff` | every level to GDS and its sign-off run, then the project's own scripts (hours; run nothing else beside it, since a sign-off run of a level takes up to 36 GB) |
 | `make check-targets`, `make check-selftest` | the project's own target scripts and flat timing, and each of them on its bad input |
 | `make model` | the Murphi models of the credit protocol and the sum-table fold (outside CI) |
 | `make bench` | design and bench checks alone |
