@@ -234,3 +234,21 @@ has a record of its own under the title "Run NN".
      - -
      - -
      - -
+   * - 18
+     - top
+     - rebuilt, H-tree to 330 ps, repair, routed (46 markers), GDS with the partitions, sign-off
+     - -802.5 (sign-off)
+     - -80,450
+     - -136.5 (FF)
+     - 10,412
+     - 46
+     - n/m
+   * - 19
+     - all levels, flat
+     - flat timing and the target scripts on the final views
+     - -809.9
+     - -92,456
+     - -136.5 (FF)
+     - -
+     - -
+     - -

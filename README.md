@@ -11,16 +11,16 @@ of the slice partition (eight 128x64 register files each) and one combine partit
 
 ![Placed top level](doc/images/txg_top_placed.png)
 
-The picture is the placed top of run 10 (die 289.44 um square, band 129.6 um, 8 um
+The picture is the placed top of run 18 (die 289.44 um square, band 129.6 um, 8 um
 channels), drawn by `flow/pnr/picture.tcl` (`make picture`) as a placement-density map over
 the partitions.
 
 **The design is not signed off.** The slice is signed off (run 15, SIGNOFF PASS, 27
-checks). The combine is routed to GDS, but its detailed route is not converged (5,170
-router markers after four iterations), and its sign-off run fails on routing, DRC, LVS,
-setup (-215.5 ps at SS), slew and the register match against the RTL (run 16). The top is
-placed, stitched, has its H-tree and is being routed. Flat timing, skew through the
-hierarchy, insertion delay and power wait for the top's final views. The table gives what
+checks). The combine and the top are routed to GDS and have sign-off runs that fail (runs
+16 and 18): the combine's detailed route is not converged, and at the top the root clock
+gates' enables arrive about 350 ps after the gates' own clock, which no layout repair can
+close in the frozen RTL. Flat timing across the hierarchy misses setup by 809.9 ps and hold
+by 136.5 ps, and the routed H-tree's taps are 74.9 ps apart (run 19). The table gives what
 has been measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
@@ -30,23 +30,23 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | slice +9.6 ps (sign-off); combine -215.5 ps (sign-off, unconverged route, no ECO); top +23.4 ps placed, ideal clocks | 15, 16, 10 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | slice +10.8 ps (sign-off, shift at FF); combine +2.4 ps at FF (sign-off); top not yet routed | 15, 16 |
-| SLVT share, each level | <= 32% | slice 21.0%, combine 9.9% (final); top 7.2% placed | 15, 16, 10 |
-| Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% at the floorplan checkpoint (final: slice 54.5%, combine 64.0%) | 15, 16 |
-| Plain channels between partitions | <= 12 um | 8.04 um, measured on the top's database | 10 |
-| Tap arrival spread | 20 ps | 22.3 ps at SS, 19.4 ps at FF, against the partitions' placement views (miss) | 12 |
-| Skew through the hierarchy | 100 ps | not measured (flat timing needs every level's final netlist); inside the routed slice 47.8 ps | 09 |
-| Insertion delay | 595 ps | not measured flat; both partitions are clocked 330 ps after their pin (slice 328.7 ps, combine 351.1 ps routed), H-tree to the slice gates about 190 ps at SS | 15, 16, 12 |
-| Hold buffers | < 8% of cell area | slice 2.8%, combine 6.6%; top not repaired | 15, 16 |
-| Idle power | <= 15% of full load | not measured: needs the final netlists | |
-| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.65% (sign-off); top not measured | 15, 16 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +9.6 ps, combine -215.5 ps, top -802.5 ps | 19, 15, 16, 18 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +10.8 ps, combine +2.4 ps, top -136.5 ps | 19, 15, 16, 18 |
+| SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
+| Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
+| Plain channels between partitions | <= 12 um | 8.04 um | 19 |
+| Tap arrival spread | 20 ps | 74.9 ps at SS, 56.5 ps at FF on the routed tree (miss); 18.4 ps in the H-tree stage's estimate | 18, 19 |
+| Skew through the hierarchy | 100 ps | 198.4 ps at SS, 168.8 ps at FF (miss) | 19 |
+| Insertion delay | 595 ps | 718.3 ps at SS (miss) | 19 |
+| Hold buffers | < 8% of cell area | slice 2.78%, combine 6.55%, top 7.85% | 19 |
+| Idle power | <= 15% of full load | 2.5% (3.6 of 147.0 mW of standard-cell power) | 19 |
+| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.65%; top 8.0% VDD and 13.8% VSS (miss) | 15, 16, 18 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
-| Last line to first header beat | <= 24 cycles | 24, no margin | bench, every run |
-| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 13 |
-| Placed cells | about 111,000 | 20,564 per routed slice, 63,606 in the routed combine, top 43,529 synthesised; about 189,000 in all | 15, 16, 13 |
+| Last line to first header beat | <= 24 cycles | 24, no margin | 19, every bench run |
+| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 19 |
+| Placed cells | about 111,000 | slice 20,564 (four copies), combine 63,606, top 62,307: 208,169 in all | 15, 16, 18 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | CI, 13 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; slice 30 of 30, 19 of 20 | CI, 17 |
 
 ## Tools
 
@@ -95,19 +95,29 @@ package `rumur`).
 
 ## Open items
 
+- Top timing: the root clock gates' enables come from band registers and from the
+  combine's `ob_valid`, about 350 ps after the gates' own clock (the partitions' latency),
+  so setup misses by up to 802.5 ps at the gates. The enables are combinational in the
+  frozen RTL; a registered enable term, or a shorter partition latency, is needed.
+- Top clock: the router reshaped the H-tree, so its taps are 74.9 ps apart once routed
+  against 18.4 ps estimated; its trunk, bar and legs need fixed wires, or the taps matching
+  again on the routes. `pclk` has no tree. Skew through the hierarchy (198.4 ps) and
+  insertion delay (718.3 ps) follow from both.
+- Top layout: IR drop 8.0% on VDD and 13.8% on VSS at the slices; the `rd_` and `tx_` pins
+  on M6 share tracks with the M6 straps (46 router markers, 66 supply shorts, 2 LVS
+  shorts); 1,110 slew pins, mostly long scan links; hold repair stopped at its buffer limit
+  (7.85% of cell area); no shift simulation of the top's own chains; no LEF or Liberty view
+  of the whole block.
 - Combine: the detailed route is not converged (5,170 markers after four iterations; M2
-  and M3 at 71% and 72% of global-route capacity, final utilization 64.0% from 52.4% at
-  the floorplan). The hold repair at global route moves cells up to 18 um and undoes the
-  setup repair, so setup is -215.5 ps on the extracted wires, and the ECO stage does not
-  repair a route with over 2,000 marked nets. Its tree is 351 ps once routed (79 ps of
-  skew). The register match against the RTL (`rtl`) fails on registers that synthesis maps
-  from unpacked arrays without names (design review N12).
-- Top: routing, hold repair against the partitions' final views, the finish stage and the
-  sign-off run are in progress; the tap spread of run 12 (22.3 ps at SS) was measured
-  against placement views.
-- Flat timing, skew through the hierarchy, insertion delay and power are scripted
-  (`make check-targets`) and wait for the top's final netlist and SPEF.
-- Size: about 189,000 placed cells against about 111,000 (design review N4).
+  and M3 at 71% and 72% of global-route capacity, final utilization 64.0% from 52.4%). The
+  hold repair at global route moves cells up to 18 um and undoes the setup repair, so
+  setup is -215.5 ps on the extracted wires, and the ECO stage does not repair a route with
+  over 2,000 marked nets (design review N14).
+- Combine: the register match against the RTL (`rtl`) fails where synthesis maps unpacked
+  arrays to flip-flops without names (design review N12).
+- The tap-spread script judges the H-tree stage's report, made on estimated wires; it
+  should read a report of the routed tree.
+- Size: about 208,000 placed cells against about 111,000 (design review N4).
 - The latency from a segment's last line to its first header beat is 24 cycles, the limit
   (design review N3).
 - The merge's line-free queue keeps a second entry that never fills (design review N8).
