@@ -346,15 +346,18 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
      - run 15 (combine hold buffers 10,786 to 6,118, 7.4% to 4.3% of cell area)
      - fixed in the scan script
    * - N12
-     - The combine's final netlist does not match its RTL register by register: synthesis maps
-       unpacked arrays such as ``u_header_store.written_q`` to flip-flops without names (61
-       registers of the netlist and 147 of the RTL have no partner), and the 1,528 registers
-       whose next state reads them cannot be matched.
+     - The final netlists of the combine and the top do not match their RTL register by
+       register. Synthesis maps unpacked arrays such as ``u_header_store.written_q`` to
+       flip-flops without names, and at the top it merges registers that the RTL keeps
+       apart, such as the per-slice ``slice_reset_n`` bits. In the combine 61 netlist and
+       147 RTL registers have no partner and 1,528 registers cannot be matched; at the top
+       79 and 127, and 14,456 of 15,242 registers, since most sit under the resets.
      - medium
-     - None yet. Synthesis must keep the arrays' register names (or split the arrays into
-       named registers) so that the match can be proved. The synthesised and final
-       netlists are proved equal, and the bench passes on both from random starts.
-     - run 16 (sign-off ``rtl``)
+     - None yet. Synthesis must keep the arrays' register names and the duplicated
+       registers apart, so that the match can be proved and the per-slice copies stay
+       where the floorplan wants them. The synthesised and final netlists are proved
+       equal, and the bench passes on both from random starts.
+     - runs 16 and 18 (sign-off ``rtl``)
      - open
    * - N13
      - A slice mutant that takes the reset off the rotator's ``coarse_valid`` survives the

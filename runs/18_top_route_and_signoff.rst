@@ -131,10 +131,32 @@ Sign-off
    FAIL ir         VDD 8.0%, VSS 13.8% against 1.5%
    FAIL routing    the 46 edge markers and 66 supply shorts on the rd_ and tx_ M6 pins
 
-The crossing entry was taken out of the configuration after this run. Each miss has its row
-in ``signoff/pending``.
+The crossing entry matched nothing and was taken out of the configuration. The first
+complete run stopped in its netlist checks (above); the run after the finish stage's fix
+was cut short before ``drc`` and ``rtl`` reported, and a third run, alone on the machine,
+gave the verdict:
 
-What is open: the root gates' enables (an RTL change after freeze, or a shorter partition
+.. code-block:: text
+
+   SIGNOFF FAIL txg_top (not signed off): 19 passed; failed: rtl, drc, electrical, levels;
+   open: structure, routing, ir, lvs, slack, clocks
+   fail port_buffers: 71 ports meet logic with no buffer or pad between: pclk, scan_in[100], ...
+   fail rule/M6.W.3: 28 of 'M6 vertical width may not be an even integer multiple of its
+        minimum width' ...; M7.W.3 14; M4.S.1 16; M4.AUX.3 12; M4.S.2 12; M6.S.1 12; M5.S.2 8;
+        V4.S.1-2-3 6; M6.AUX.3 5
+   fail registers: 14456 of 15242 registers' next states differ from the RTL ...
+        127 registers of the RTL have no partner: slice_reset_n[2], slice_reset_n[1], ...
+   fail txg_combine: build/signoff/txg_combine/report.json says FAIL
+   figures: placed_cells=62307 cell_area_um2=10329.0 wire_length_um=1.0767e+06
+            clock_latency_ns=0.644 clock_skew_ns=0.176 ir_drop_pct=13.84
+
+The H-tree's double-width rule breaks the deck's width rules on M6 and M7, which forbid an
+even multiple of the minimum width: the rule needs three times the width. The register
+match fails because synthesis merged the reset pipeline's per-destination registers, which
+the RTL keeps apart on purpose, and every register under those resets is then unmatched
+(design review N12). Each miss has its row in ``signoff/pending``.
+
+What is open: the H-tree's wire width, the root gates' enables (an RTL change after freeze, or a shorter partition
 latency), a fixed H-tree, edge pins off the M6 straps' tracks, a ``pclk`` tree, the top's
 power grid (IR drop 8 to 14% at the slices), slew on the long scan links, and a shift
 simulation of the top's own chains.

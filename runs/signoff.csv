@@ -39,3 +39,24 @@ txg_slice,setup_slack_ns,0.009586
 txg_slice,synth_cells,16959
 txg_slice,timed_endpoints,12918
 txg_slice,wire_length_um,198802
+txg_top,bench_cycles,7056
+txg_top,bench_full_end_ns,5759.39
+txg_top,bench_full_start_ns,1521.52
+txg_top,bench_idle_end_ns,7876.1
+txg_top,bench_idle_start_ns,6542.6
+txg_top,bench_latency_cycles,24
+txg_top,bench_latency_queued_cycles,440
+txg_top,bench_stream_rate_pct,100
+txg_top,cell_area_um2,10329
+txg_top,core_area_um2,83619.2
+txg_top,die_area_um2,83775.5
+txg_top,excepted_endpoints,306
+txg_top,exceptions,17
+txg_top,hold_slack_ns,-0.136513
+txg_top,max_delays_ns,0.889
+txg_top,period_ns,0.889
+txg_top,power_mw,460.254
+txg_top,setup_slack_ns,-0.802498
+txg_top,synth_cells,43524
+txg_top,timed_endpoints,72573
+txg_top,wire_length_um,1.07668e+06

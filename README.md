@@ -101,7 +101,9 @@ package `rumur`).
   frozen RTL; a registered enable term, or a shorter partition latency, is needed.
 - Top clock: the router reshaped the H-tree, so its taps are 74.9 ps apart once routed
   against 18.4 ps estimated; its trunk, bar and legs need fixed wires, or the taps matching
-  again on the routes. `pclk` has no tree. Skew through the hierarchy (198.4 ps) and
+  again on the routes. Its double-width rule breaks the deck's width rules on M6 and M7
+  (an even multiple of the minimum width), so it needs three times the width. `pclk` has
+  no tree. Skew through the hierarchy (198.4 ps) and
   insertion delay (718.3 ps) follow from both.
 - Top layout: IR drop 8.0% on VDD and 13.8% on VSS at the slices; the `rd_` and `tx_` pins
   on M6 share tracks with the M6 straps (46 router markers, 66 supply shorts, 2 LVS
@@ -113,8 +115,9 @@ package `rumur`).
   hold repair at global route moves cells up to 18 um and undoes the setup repair, so
   setup is -215.5 ps on the extracted wires, and the ECO stage does not repair a route with
   over 2,000 marked nets (design review N14).
-- Combine: the register match against the RTL (`rtl`) fails where synthesis maps unpacked
-  arrays to flip-flops without names (design review N12).
+- The register match against the RTL (`rtl`) fails at the combine and the top: synthesis
+  maps unpacked arrays to flip-flops without names, and merges the reset pipeline's
+  per-destination registers that the RTL keeps apart (design review N12).
 - The tap-spread script judges the H-tree stage's report, made on estimated wires; it
   should read a report of the routed tree.
 - Size: about 208,000 placed cells against about 111,000 (design review N4).
