@@ -19,6 +19,8 @@ module scan_shift_tb;
     .scan_out (scan_out)
   );
 
+  `include "clock_gates.svh"
+
   // SHIFT CLOCK
   // 100 MHz, first edge falling, so the first bit is set up before the first rise.
   always #5 clk = ~clk;
@@ -41,8 +43,15 @@ module scan_shift_tb;
     end
     pattern = new[longest + CHECKED];
     foreach (pattern[cycle]) begin
-      pattern[cycle] = CHAINS'($urandom());
+      logic [CHAINS-1:0] bits;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        bits[chain] = 1'($urandom());
+      end
+      pattern[cycle] = bits;
     end
+
+    // Every clock gate enable is forced low, so only scan_en can open the gates.
+    close_clock_gates();
 
     // Rise p takes pattern[p] into the first flop. Every scan flop has only QN,
     // so a bit leaves a chain of L flops L rises later, inverted L times.

@@ -46,11 +46,19 @@ if {$step eq "global"} {
 
   # REPAIR ON GLOBAL ROUTES
   # Wire lengths are now those of the guides. Repaired nets and moved cells are
-  # routed again before detailed routing.
+  # routed again before detailed routing. Hold is repaired first: legalizing
+  # the combine's hold buffers moved cells up to 18 um and took setup from 0
+  # to -131 ps when setup had been repaired before them. Setup is then
+  # repaired on the legal placement and its routes.
   free_scan_enable
   repair_design
-  repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/5_route_congestion_hold.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack "Global route after hold repair"
+  repair_timing -setup -repair_tns 100
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/5_route_congestion_repair.rpt
@@ -77,10 +85,10 @@ if {$step eq "global"} {
 # and its late iterations do not clear them (the slice stood at 28 markers
 # from the 13th iteration to the 16th, an hour in). Routing stops after ten
 # iterations, and the ECO stage routes the marked nets again, globally too.
-# The combine's first iteration left 54,716 violations, mostly on M2 and M3,
-# with 24 GB in use, so its pass stops after three iterations to give a routed
-# database whose violations are all known. Its routing is not converged.
-set iterations [dict get {txg_slice 10 txg_combine 3} $level]
+# The combine's first four iterations left 54,716, 22,388, 20,874 and 5,170
+# violations, mostly on M2 to M4 (run 16). Its pass runs twenty, so that the
+# ECO stage gets fewer than its limit of marked nets.
+set iterations [dict get {txg_slice 10 txg_combine 20} $level]
 detailed_route \
   -output_drc $build/5_route_drc.rpt \
   -drc_report_iter_step 1 \

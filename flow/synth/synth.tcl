@@ -29,6 +29,26 @@ foreach module $::env(BLACKBOXES) {
   }
 }
 
+# REGISTER ARRAYS
+# Unpacked arrays are mapped to flops before synth, which would otherwise fold their registers
+# into memory ports and map them back under generated names.
+yosys proc
+flatten
+memory_collect
+memory_map
+
+# KEEP REGISTERS APART
+# Every flop is split to single bits and kept until its name is set, because wreduce joins the
+# equal bits of a vector and opt_merge joins equal flops. The reset pipeline's per-destination
+# copies must stay apart.
+setattr -set keep 1 {t:$*dff*}
+simplemap {t:$*dff*}
+
+# POWER-UP STATE
+# Registers without a reset start at 0, as the comparison with the RTL starts them. Otherwise
+# opt_dff replaces a flop that only ever loads 1 (u_header_store.needed_q[0]) with a constant.
+setundef -zero -init {t:$_*DFF*}
+
 # GENERIC SYNTHESIS
 # Adders stay generic for ABC, because the kit's full adders are slow at SS, and the
 # Kogge-Stone map keeps carry chains shallow. ABC runs once, after the flops are mapped.
@@ -41,6 +61,8 @@ opt -purge
 # Each flop is named after the register bit it holds, so equivalence and scan find them.
 splitnets
 yosys rename -wire {t:$_*DFF*}
+setattr -unset keep {t:$_*DFF*}
+setattr -unset init
 opt_clean -purge
 
 # FLOPS
