@@ -15,7 +15,7 @@ export FLOW_HOME
 .PHONY: all synth report libs signoff signoff-txg_top signoff-early bench model ci ci-function ci-selftest ci-synth ci-place ci-early ci-floorplan
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level))
 .PHONY: $(foreach level,$(PARTITIONS),abstract-$(level)) groute-txg_top picture scan-txg_top htree-txg_top repair-txg_top
-.PHONY: global-route-txg_top route-txg_top final-txg_top
+.PHONY: global-route-txg_top route-txg_top eco-txg_top final-txg_top scan-sim-txg_top
 
 all: report $(foreach level,$(PARTITIONS),place-$(level))
 
@@ -84,13 +84,16 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # partitions' outlines and reads their views.
 $(BUILD_ROOT)/txg_combine/2_2_pins.odb: $(BUILD_ROOT)/txg_slice/2_2_pins.odb
 $(BUILD_ROOT)/txg_top/2_1_floorplan.odb: $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/$(level).lib)
+# The top's pin plan keeps its edge pins off the straps that its grid draws.
+$(BUILD_ROOT)/txg_top/2_2_pins.odb $(BUILD_ROOT)/txg_top/2_4_pdn.odb: flow/pnr/top_grid.tcl
 
 # TOP BACK END
 # The top stitches its own chains, builds its H-tree, repairs its own paths and
 # routes with scripts of its own. The tree is balanced and the repair timed
 # against the partitions' final views. Routing writes two checkpoints, after
-# global and after detailed routing, and the finish stage merges the
-# partitions' layouts into the top's GDS.
+# global and after detailed routing, the ECO stage repairs the routed
+# database, and the finish stage merges the partitions' layouts into the
+# top's GDS and writes the top's own views.
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach role,slow fast,$(BUILD_ROOT)/$(level)/$(level)_$(role).lib))
 
 $(eval $(call pnr_stage,txg_top,top_scan,3_place.odb,3_scan))
@@ -98,21 +101,43 @@ $(eval $(call pnr_stage,txg_top,htree,3_scan.odb,4_htree))
 $(eval $(call pnr_stage,txg_top,top_repair,4_htree.odb,4_repair))
 $(eval $(call pnr_stage,txg_top,top_route,4_repair.odb,5_1_groute))
 $(eval $(call pnr_stage,txg_top,top_route,5_1_groute.odb,5_route))
-$(eval $(call pnr_stage,txg_top,top_finish,5_route.odb,6_final))
+$(eval $(call pnr_stage,txg_top,top_eco,5_route.odb,5_eco))
+$(eval $(call pnr_stage,txg_top,top_finish,5_eco.odb,6_final))
 $(BUILD_ROOT)/txg_top/5_1_groute.odb: export ROUTE_STEP := global
 $(BUILD_ROOT)/txg_top/5_route.odb: export ROUTE_STEP := detail
 $(foreach checkpoint,3_place 3_scan 4_htree 4_repair,$(BUILD_ROOT)/txg_top/$(checkpoint).odb): flow/pnr/fences.tcl
+$(foreach checkpoint,4_htree 4_repair 5_1_groute,$(BUILD_ROOT)/txg_top/$(checkpoint).odb): flow/pnr/tap_report.tcl
 $(foreach checkpoint,4_htree 4_repair 5_1_groute 5_route 6_final,$(BUILD_ROOT)/txg_top/$(checkpoint).odb): flow/pnr/corners.tcl
 $(BUILD_ROOT)/txg_top/4_htree.odb $(BUILD_ROOT)/txg_top/4_repair.odb: $(TOP_VIEWS)
 $(BUILD_ROOT)/txg_top/6_final.odb: $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/6_final.gds)
-$(BUILD_ROOT)/txg_top/6_final.gds $(BUILD_ROOT)/txg_top/6_final.v $(BUILD_ROOT)/txg_top/6_final.spef: $(BUILD_ROOT)/txg_top/6_final.odb ;
+$(BUILD_ROOT)/txg_top/5_eco.odb: flow/pnr/top_views.tcl flow/pnr/fences.tcl flow/pnr/corners.tcl $(TOP_VIEWS)
+$(BUILD_ROOT)/txg_top/6_final.gds $(BUILD_ROOT)/txg_top/6_final.v $(BUILD_ROOT)/txg_top/6_final.spef $(BUILD_ROOT)/txg_top/txg_top.lef: $(BUILD_ROOT)/txg_top/6_final.odb ;
+
+# The top's own Liberty views, one session a corner, each with the partitions'
+# final views of its corner.
+define top_timing_view
+$(BUILD_ROOT)/txg_top/txg_top_$(2).lib: $(BUILD_ROOT)/txg_top/6_final.odb flow/pnr/top_timing_model.tcl flow/pnr/top_views.tcl flow/pnr/corners.tcl \
+  $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/$(level)_$(2).lib)
+	CORNER=$(1) LEVEL=txg_top BUILD=$(BUILD_ROOT)/txg_top SDC=constraints/txg_top.func.sdc \
+	  openroad -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/txg_top/txg_top_$(2).log flow/pnr/top_timing_model.tcl
+endef
+$(eval $(call top_timing_view,SS,slow))
+$(eval $(call top_timing_view,TT,typical))
+$(eval $(call top_timing_view,FF,fast))
 
 scan-txg_top: $(BUILD_ROOT)/txg_top/3_scan.odb
 htree-txg_top: $(BUILD_ROOT)/txg_top/4_htree.odb
 repair-txg_top: $(BUILD_ROOT)/txg_top/4_repair.odb
 global-route-txg_top: $(BUILD_ROOT)/txg_top/5_1_groute.odb
 route-txg_top: $(BUILD_ROOT)/txg_top/5_route.odb
-final-txg_top: $(BUILD_ROOT)/txg_top/6_final.gds $(BUILD_ROOT)/txg_top/6_final.v $(BUILD_ROOT)/txg_top/6_final.spef
+eco-txg_top: $(BUILD_ROOT)/txg_top/5_eco.odb
+final-txg_top: $(BUILD_ROOT)/txg_top/6_final.gds $(BUILD_ROOT)/txg_top/6_final.v $(BUILD_ROOT)/txg_top/6_final.spef \
+  $(BUILD_ROOT)/txg_top/txg_top.lef $(foreach role,slow typical fast,$(BUILD_ROOT)/txg_top/txg_top_$(role).lib)
+
+# The top's chains and the partitions' chains behind its scan ports are flushed
+# on the final netlists in shift mode.
+scan-sim-txg_top: $(BUILD_ROOT)/txg_top/6_final.v $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(level)/6_final.v)
+	python3 scripts/scan_shift_sim.py txg_top --build $(BUILD_ROOT)
 
 # SIGN-OFF
 # Every level from the checkout to GDS and its sign-off run, the partitions first, then the
@@ -121,14 +146,14 @@ signoff:
 	$(MAKE) -k signoff-txg_slice signoff-txg_combine signoff-txg_top check-targets
 
 # The top is judged with the partitions' final views, which its configuration names.
-signoff-txg_top: final-txg_top $(foreach level,$(PARTITIONS),final-$(level))
+signoff-txg_top: final-txg_top $(foreach level,$(PARTITIONS),final-$(level)) scan-sim-txg_top
 	signoff run -j $(THREADS) signoff/txg_top.toml
 
 # HAND-OFF VIEWS
-# Each level's views in one folder. The top's own LEF and Liberty are not written yet.
+# Each level's views in one folder.
 HANDOFF := $(BUILD_ROOT)/handoff
 handoff_files = $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final.spef \
-  $(if $(filter $(PARTITIONS),$(1)),$(BUILD_ROOT)/$(1)/$(1).lef $(foreach role,slow typical fast,$(BUILD_ROOT)/$(1)/$(1)_$(role).lib)) \
+  $(BUILD_ROOT)/$(1)/$(1).lef $(foreach role,slow typical fast,$(BUILD_ROOT)/$(1)/$(1)_$(role).lib) \
   constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 .PHONY: handoff

@@ -353,11 +353,15 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        147 RTL registers have no partner and 1,528 registers cannot be matched; at the top
        79 and 127, and 14,456 of 15,242 registers, since most sit under the resets.
      - medium
-     - None yet. Synthesis must keep the arrays' register names and the duplicated
-       registers apart, so that the match can be proved and the per-slice copies stay
-       where the floorplan wants them. The synthesised and final netlists are proved
-       equal, and the bench passes on both from random starts.
-     - runs 16 and 18 (sign-off ``rtl``)
+     - Synthesis maps the register arrays to flip-flops before its generic pass, as
+       sign-off's reader does, splits every flop to single bits and keeps it until it is
+       named, so that neither ``wreduce`` nor ``opt_merge`` joins copies. Registers
+       without a reset start at 0 in synthesis, as in the comparison. The match then
+       proves every register on the synthesised netlists: combine 14,223 of 14,223, top
+       15,353 of 15,353, slice 2,621 of 2,621. The kept copies cost 42 flip-flops at the
+       top and 28 in the combine. The final netlists are checked when the levels are
+       rebuilt.
+     - run 20 (sign-off ``rtl`` on the synthesised netlists)
      - open
    * - N13
      - A slice mutant that takes the reset off the rotator's ``coarse_valid`` survives the

@@ -131,6 +131,7 @@ check-selftest:
 	$(call expect_failure,utilization,$(SELFTEST_SLICE) WHEN=starting TARGET=50 $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/utilization.tcl,starting_utilization_txg_slice 3.3% against 50% +-1.0 MISS)
 	$(call expect_failure,channels,$(SELFTEST_TOP) $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/channels.tcl,channel_width 20.000 um against <= 12 um MISS)
 	$(call expect_failure,tap_spread,python3 $(TARGET_SCRIPTS)/tap_spread.py $(TARGET_CASES)/spread_taps.rpt,tap_spread 35.7 ps at SS)
+	$(call expect_failure,tap_spread_placement,python3 $(TARGET_SCRIPTS)/tap_spread.py $(TARGET_CASES)/placement_taps.rpt,rests on placement estimate)
 	$(call expect_failure,hold_buffers,$(SELFTEST_SLICE) $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/cell_shares.tcl,hold_buffer_share_txg_slice 25.00% of cell area against < 8% MISS)
 	$(call expect_failure,slvt,$(SELFTEST_SLICE) $(TARGET_OPENROAD) $(TARGET_SCRIPTS)/cell_shares.tcl,slvt_share_txg_slice 75.0% of cells against <= 32% MISS)
 	$(call expect_failure,flat_netlists,$(SELFTEST_FLAT) sta -no_init -no_splash -exit flow/sta/flat.tcl,$(TARGET_CASES)/txg_top/6_final.v is missing)

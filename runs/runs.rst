@@ -252,3 +252,21 @@ has a record of its own under the title "Run NN".
      - -
      - -
      - -
+   * - 20
+     - slice, combine, top
+     - synthesis with the RTL's register names, sign-off ``rtl`` on the synthesised netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,138, 7,412, 7,143
+   * - 21
+     - top, flat
+     - scan shift of all 111 chains through the top's ports on the final netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

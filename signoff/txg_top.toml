@@ -107,6 +107,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan stage swaps every flop for its scan twin and the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "The APB slave starts each transfer at the first pclk edge with apb_sel high and samples address, data and strobes there, as the interface specification's access rules state. An APB4 master holds them until apb_ready, which never rises in the setup phase, so the enable carries nothing that the slave needs."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_strb[1]", "apb_strb[2]", "apb_strb[3]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]",
+         "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]",
+         "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]",
+         "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "The only writable fields are CTRL[1:0] and ERROR[2:0], both in byte 0, so only apb_strb[0] and apb_wdata[2:0] reach a register. The interface specification's register table gives every other bit as unused, read as 0 and ignored when written."
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[71]"]
+reason = "Descriptor bit 71 is reserved and ignored, as the interface specification's descriptor table gives it."
+
 # CROSSINGS
 # Register names are those of the synthesized netlist, where each flop is named after the
 # net it drives and carries its cell kind after a dollar sign.

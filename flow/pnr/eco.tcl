@@ -287,6 +287,53 @@ if {[dict size $marker_nets] > $marker_limit} {
   foreach net [concat [dict keys $marker_nets] $crossing_nets] {
     dict set touched $net 1
   }
+
+  # The detailed router stopped with DRT-1231 (a pin without access point) on
+  # an untouched flop beside new hold buffers, whose old wires closed its pins
+  # in. Nets on the cells within about 2 um of a changed cell, in its row or
+  # the rows above and below, are routed again too.
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend changed_boxes [$inst getBBox]
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bucket [expr {round(2.0 * $dbu)}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      dict lappend buckets [list $x [expr {[$box yMin] / $row_height}]] $inst
+    }
+  }
+  set neighbours 0
+  foreach box $changed_boxes {
+    set row [expr {[$box yMin] / $row_height}]
+    for {set x [expr {[$box xMin] / $bucket - 1}]} {$x <= [$box xMax] / $bucket + 1} {incr x} {
+      foreach y [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $buckets [list $x $y]]} {
+          continue
+        }
+        foreach inst [dict get $buckets [list $x $y]] {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $net] &&
+                [$net getSigType] eq "SIGNAL"} {
+              dict set touched $net 1
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "Nets on the changed cells' neighbours: $neighbours"
   foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_views.tcl
 source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/tap_report.tcl
 set start [clock seconds]
 load_top 3_scan.odb
 
@@ -13,13 +14,14 @@ proc centre {box} {
 }
 
 proc sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
+  return [clock_sinks $net]
+}
+
+# FINAL VIEWS ONLY
+# The taps are matched against the partitions' clock pins and latencies, which
+# only their final views give.
+if {[llength $placement_views]} {
+  error "the tree needs the partitions' final views: [join $view_notes {, }]"
 }
 
 # ROOT GATES AND TAPS
@@ -55,12 +57,12 @@ puts "Root gates: [join [lmap {tap gate} $taps {format "%s %s" $tap [$gate getNa
 puts "Ungated branch: [llength $ungated] clock pins"
 
 # GEOMETRY
-# The trunk comes down the centre channel from the clock pin to the root
-# buffer in the channel above the combine. The H bar crosses the combine on
-# M6 at the die's centre line, and its ends stand in the band parts under the
-# slices' clock pins. The legs run on M7 up and down the band parts' inner
-# edges to the slice taps in the channels. Each partition tap stands in the
-# channel straight out from the partition's clock pin.
+# The trunk comes down the centre channel from a port buffer at the clock pin
+# to the root buffer in the channel above the combine. The H bar crosses the
+# combine on M6 at the die's centre line, and its ends stand in the band parts
+# under the slices' clock pins. The legs run on M7 up and down the band parts'
+# inner edges to the slice taps in the channels. Each slice tap stands in the
+# channel straight out from the slice's clock pin.
 set die [$block getDieArea]
 lassign [centre $die] middle_x middle_y
 set combine [[$block findInst u_combine] getBBox]
@@ -81,21 +83,40 @@ proc outside_pin {inst} {
 }
 
 set places {}
-foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_combine} {
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   dict set places $name [outside_pin [$block findInst $name]]
 }
 set west_x [lindex [dict get $places u_slice0] 0]
 set east_x [lindex [dict get $places u_slice1] 0]
 set bar_y $middle_y
+set step [expr {round(2.0 * $dbu)}]
+lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
+dict set places port [list $pin_x [expr {[[$block getCoreArea] yMax] - $step / 2}]]
 dict set places root [list $middle_x $channel_y]
 dict set places bar_west [list $west_x $bar_y]
 dict set places bar_east [list $east_x $bar_y]
-set step [expr {round(2.0 * $dbu)}]
+dict set places u_combine [list [expr {$east_x - $step}] [lindex [dict get $places u_slice1] 1]]
+dict set places band_west [list [expr {$west_x - $step}] $bar_y]
+dict set places band_east [list [expr {$east_x + $step}] $bar_y]
 dict set places west [list [expr {$west_x - $step}] [expr {$bar_y + $step}]]
 dict set places ungated [list [expr {$west_x - $step}] [expr {$bar_y - $step}]]
 dict set places east [list [expr {$east_x + $step}] [expr {$bar_y + $step}]]
 
 # BUFFERS AND NETS
+# Every long wire of the tree is a net with one driver and one or two far
+# loads, so that the router's tree is the planned one: the trunk, the T from
+# the root to the bar ends, and each leg with a slice gate at either end. The
+# band gates and the ungated buffer hang on buffers of their own beside the
+# bar ends, and so add no branch to those nets. In the first routed build the
+# combine's feed shared the bar net, and the router's tree made every west
+# tap 40 to 60 ps later than its east twin.
+# The combine's gate stands beside slice 1's at the top of the east leg, so
+# that its clock has the same wire and buffers as the slices' at every
+# corner, and its output runs along the north channel to the combine's pin.
+# Fed beside the root through delay buffers, it came out 30 ps late at SS
+# and 36 ps early at FF, since the slices' arrival is mostly wire. The east
+# leg is the nearer one to ob_valid, which leaves the combine at its south
+# east corner and reaches the gate's enable.
 set buffer_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 proc new_cell {master name x y} {
@@ -105,60 +126,68 @@ proc new_cell {master name x y} {
   return $inst
 }
 
+proc new_stage {master name input places} {
+  set inst [new_cell $master $name {*}[dict get $places $name]]
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $::block ${name}_out]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
 foreach iterm [sinks $clock_net] {
   $iterm disconnect
 }
-set root [new_cell $buffer_master htree_root {*}[dict get $places root]]
-[$root findITerm A] connect $clock_net
-set bar_net [odb::dbNet_create $block htree_bar]
-[$root findITerm Y] connect $bar_net
-
+set prefixed {}
+foreach {name value} $places {
+  dict set prefixed htree_$name $value
+}
+set trunk_net [new_stage $buffer_master htree_port $clock_net $prefixed]
+set bar_net [new_stage $buffer_master htree_root $trunk_net $prefixed]
 set leg_nets {}
-dict set places bar_combine [list [expr {($west_x + $middle_x) / 2}] $channel_y]
-foreach side {west east combine} {
-  set buffer [new_cell $buffer_master htree_bar_$side {*}[dict get $places bar_$side]]
-  [$buffer findITerm A] connect $bar_net
-  set net [odb::dbNet_create $block htree_leg_$side]
-  [$buffer findITerm Y] connect $net
-  dict set leg_nets $side $net
+set band_nets {}
+foreach side {west east} {
+  dict set leg_nets $side [new_stage $buffer_master htree_bar_$side $bar_net $prefixed]
+  dict set band_nets $side [new_stage $leaf_master htree_band_$side $bar_net $prefixed]
 }
 
-# Slice gates hang on the legs, and so do the band-part gates and the ungated
-# buffer beside their side's bar end. The combine's gate stands beside the
-# root, behind a bar buffer of its own in the north channel, so that its path
-# holds one strong buffer and wire like the slices' and tracks them at both
-# corners. Fed from the root through delay buffers alone it came out 37 ps
-# early at FF; taking the west leg on to it made that leg 45 ps slow.
 foreach {tap gate} $taps {
   $gate setLocation {*}[lmap value [dict get $places $tap] {expr {$value - round(0.5 * $dbu)}}]
   $gate setPlacementStatus PLACED
   switch -glob $tap {
-    u_slice0 - u_slice2 - west {set source [dict get $leg_nets west]}
-    u_slice1 - u_slice3 - east {set source [dict get $leg_nets east]}
-    u_combine {set source [dict get $leg_nets combine]}
+    u_slice0 - u_slice2 {set source [dict get $leg_nets west]}
+    u_slice1 - u_slice3 - u_combine {set source [dict get $leg_nets east]}
+    west {set source [dict get $band_nets west]}
+    east {set source [dict get $band_nets east]}
   }
   [$gate findITerm CLK] connect $source
 }
+# The combine's gate drives 76 um of the north channel to the combine's pin.
+# As an ICGx2 that put the pin 89 ps after the gate's clock at SS, against
+# 35 ps at the slices' pins, so the gate takes the strongest plain size.
+[dict get $taps u_combine] swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
 set ungated_buffer [new_cell $leaf_master htree_ungated {*}[dict get $places ungated]]
-[$ungated_buffer findITerm A] connect [dict get $leg_nets west]
-set ungated_net [odb::dbNet_create $block htree_ungated]
+[$ungated_buffer findITerm A] connect [dict get $band_nets west]
+set ungated_net [odb::dbNet_create $block htree_ungated_out]
 [$ungated_buffer findITerm Y] connect $ungated_net
 foreach iterm $ungated {
   $iterm connect $ungated_net
 }
 
 # WIRE RULE
-# H-tree nets route at twice the width and spacing on M6 and M7.
+# Trunk, bar and legs route at three times the width and twice the spacing on
+# M6 and M7. The deck forbids an even multiple of the minimum width on these
+# layers (M6.W.3, M7.W.3). The port's own net keeps the default rule, since a
+# wide wire ending on the narrow clk pin breaks Rect_Only there.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name htree -width $widths -spacing $spacings
-foreach net [concat $clock_net $bar_net [dict values $leg_nets]] {
+foreach net [concat $trunk_net $bar_net [dict values $leg_nets]] {
   assign_ndr -ndr htree -net [$net getName]
 }
 
@@ -170,6 +199,7 @@ estimate_parasitics -placement
 # TREES BELOW THE BAND TAPS
 # The band parts' registers get trees of their own below their taps, local
 # clock gates included. The partitions' tap nets are single wires to a pin.
+# The APB registers get a small tree of their own from the pclk port.
 set local_nets [list $ungated_net]
 foreach tap {west east} {
   lappend local_nets [[[dict get $taps $tap] findITerm GCLK] getNet]
@@ -182,6 +212,11 @@ for {set index 0} {$index < [llength $local_nets]} {incr index} {
     }
   }
 }
+set local_gates {}
+foreach net [lrange $local_nets 3 end] {
+  lappend local_gates [net_driver $net]
+}
+lappend local_nets [[$block findBTerm pclk] getNet]
 # The tree builder looks nets up by plain name, so a net whose name holds
 # brackets is renamed first.
 set local_names {}
@@ -202,9 +237,10 @@ set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
 
 # LEGALISATION
-# Tree cells inside a band part join its group. The root, the slice gates
-# and the combine gate stand in the channels, and so do the buffers that the
-# ungated tree puts over the combine on its way to the east part.
+# Tree cells inside a band part join its group. The port buffer, the root,
+# the slice gates and the combine's gate stand in the channels, and so do the
+# buffers that the ungated tree puts over the combine on its way to the east
+# part.
 join_fences
 detailed_placement -max_displacement {80 80}
 check_placement -verbose
@@ -212,7 +248,7 @@ global_connect
 estimate_parasitics -placement
 
 # MATCHED TAPS
-# The combine, band-part and ungated taps sit nearer the root than the slice
+# The band-part and ungated taps sit a leg nearer the root than the slice
 # taps. Each gets a chain of delay buffers ahead of its clock pin, one at a
 # time, each of the size and threshold that lands nearest, for as long as
 # another brings its arrival nearer the slices' mean. Nearness is the larger
@@ -328,17 +364,14 @@ foreach round {1 2} {
 }
 
 # BAND PART LATENCY
-# Every partition is clocked 330 ps after its clock pin at SS (its clock tree
-# stage sets that figure), so the band parts' registers are clocked as long
-# after their tap: the gate's output, or the ungated buffer's. The figure at
-# FF is 330 ps scaled by the partitions' own ratio, the mean of their views'
-# clock-tree paths at FF over that at SS, or 0.6 while only placement views
-# exist. A chain of delay buffers between the tap and its tree makes up what
-# the tree lacks, matched on the larger of the two corners' misses: the
-# ungated tree spans the band and is slower at FF than the others, and
-# matched at SS alone its port registers came out 58 ps after the mean at FF,
-# where the port budgets count from.
-set partition_latency 330.0
+# The band parts' registers are clocked as long after their tap (the gate's
+# output, or the ungated buffer's) as the partitions' registers after their
+# clock pins: the mean over the final views of the clock-tree path, midway
+# between its least and greatest, at SS and at FF. A chain of delay buffers
+# between the tap and its tree makes up what the tree lacks, matched on the
+# larger of the two corners' misses: the ungated tree spans the band and is
+# slower at FF, and matched at SS alone its port registers came out 58 ps
+# after the mean at FF, where the port budgets count from.
 proc clock_tree_mid {view} {
   set file [open $view]
   set lines [split [read $file] "\n"]
@@ -351,71 +384,22 @@ proc clock_tree_mid {view} {
     }
   }
   if {$start < 0 || [llength $values] < 4} {
-    return {}
+    error "$view gives no clock-tree path at its clk pin"
   }
   lassign $values min_rise min_fall max_rise max_fall
   return [expr {($min_rise + $max_rise) / 2}]
 }
 
-set ratios {}
-foreach partition $partitions {
-  if {$partition in $placement_views} {
-    continue
-  }
-  set slow [clock_tree_mid [partition_view $partition slow]]
-  set fast [clock_tree_mid [partition_view $partition fast]]
-  if {$slow ne {} && $fast ne {} && $slow > 0} {
-    lappend ratios [expr {$fast / $slow}]
-  }
+set band_latency {}
+foreach corner {SS FF} role {slow fast} {
+  set mids [lmap partition $partitions {clock_tree_mid [partition_view $partition $role]}]
+  dict set band_latency $corner [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
 }
-set fast_ratio [expr {[llength $ratios] ? [tcl::mathop::+ {*}$ratios] / [llength $ratios] : 0.6}]
-set band_latency [dict create SS $partition_latency FF [expr {$partition_latency * $fast_ratio}]]
-puts [format "Band part latency targets: %.1f ps at SS, %.1f ps at FF (ratio %.3f from %d views)" \
-  [dict get $band_latency SS] [dict get $band_latency FF] $fast_ratio [llength $ratios]]
-
-proc tap_output {tap} {
-  set gate [dict get $::taps $tap]
-  return [expr {$tap eq "ungated" ? [$gate findITerm Y] : [$gate findITerm GCLK]}]
-}
-
-# Register clock pins below a net, through buffers, inverters and gates.
-proc tap_registers {net} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    foreach iterm [sinks $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend frontier [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found [$inst getName]/CLK
-      }
-    }
-  }
-  return $found
-}
-
-proc registers_mean {pins latencies} {
-  set values {}
-  foreach pin $pins {
-    if {[dict exists $latencies $pin]} {
-      lappend values [dict get $latencies $pin]
-    }
-  }
-  if {![llength $values]} {
-    error "no latency found for the tap's registers ([lindex $pins 0] ...)"
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
+puts [format "Band part latency targets: %.1f ps at SS, %.1f ps at FF" \
+  [dict get $band_latency SS] [dict get $band_latency FF]]
 
 proc pin_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [iterm_name $iterm]
 }
 
 # Miss of a pin's arrival against a target per corner, the larger of the two.
@@ -480,20 +464,19 @@ proc add_chain {name pin target} {
   return [list [llength $chain] [lindex $best 0]]
 }
 
-# The chain grows ahead of the tree's first cell. The registers' mean stays
-# at a fixed offset from that cell's arrival, so the target is carried over
-# to it once.
-set band_registers {}
-set latencies [dict create SS [register_latencies SS] FF [register_latencies FF]]
+# The chain grows ahead of the tree's first cell. It is matched on the
+# registers straight below the tap, whose mean stays at a fixed offset from
+# that cell's arrival, so the target is carried over to it once. The repair
+# stage matches the registers behind local gates.
+set latencies [clock_latencies]
 foreach tap {west east ungated} {
-  set output [tap_output $tap]
-  set pins [tap_registers [$output getNet]]
-  dict set band_registers $tap $pins
+  set output [tap_output $tap [dict get $taps $tap]]
+  set pins [tap_registers [$output getNet] 0]
   set first [lindex [sinks [$output getNet]] 0]
   set others [lrange [sinks [$output getNet]] 1 end]
   set target {}
   foreach corner {SS FF} {
-    set offset [expr {[registers_mean $pins [dict get $latencies $corner]] - [pin_latency [pin_name $first] $corner]}]
+    set offset [expr {[mean_of $pins [dict get $latencies $corner]] - [pin_latency [pin_name $first] $corner]}]
     dict set target $corner [expr {[pin_latency [pin_name $output] $corner] + [dict get $band_latency $corner] - $offset}]
   }
   lassign [add_chain htree_${tap}_latency $first $target] added miss
@@ -507,63 +490,17 @@ foreach tap {west east ungated} {
 legalise
 
 # TAP REPORT
-# Arrival at each root gate's clock pin and at the end of its tap (the
-# partition's clock pin, or the gate's output for a band part), at SS and FF,
-# from the clk port.
-set report [open $build/htree_taps.rpt w]
-proc both {line} {
-  puts $line
-  puts $::report $line
-}
-both [format "%-10s %-34s %9s %9s %9s %9s" tap gate "gate SS" "gate FF" "end SS" "end FF"]
-set ends {}
-foreach {tap gate} $taps {
-  set gate_pin [expr {$tap eq "ungated" ? "htree_ungated/A" : "[$gate getName]/CLK"}]
-  if {[string match u_* $tap]} {
-    set end_pin $tap/clk
-  } elseif {$tap eq "ungated"} {
-    set end_pin htree_ungated/Y
-  } else {
-    set end_pin [$gate getName]/GCLK
+# The tap report on placement estimates, and the local gates' registers. The
+# global route stage writes the report that counts, on the routed wires.
+write_tap_report $build/htree_taps_placement.rpt "placement estimate"
+set latencies [clock_latencies]
+foreach gate $local_gates {
+  set pins [tap_registers [[$gate findITerm GCLK] getNet]]
+  if {![catch {lmap corner {SS FF} {mean_of $pins [dict get $latencies $corner]}} means]} {
+    puts [format "Gated branch %s: registers mean %.1f ps at SS, %.1f ps at FF" [$gate getName] {*}$means]
   }
-  set row [list $tap [$gate getName]]
-  foreach corner {SS FF} {
-    lappend row [pin_latency $gate_pin $corner]
-  }
-  # A placement view loads its clock pin with every register of the
-  # partition, so the arrival at the pin means something only with the final
-  # views.
-  foreach corner {SS FF} {
-    if {[string match u_* $tap] && [[[$block findInst $tap] getMaster] getName] in $placement_views} {
-      lappend row -
-    } else {
-      lappend row [format %.1f [pin_latency $end_pin $corner]]
-    }
-  }
-  both [format "%-10s %-34s %9.1f %9.1f %9s %9s" {*}$row]
-  dict set ends $tap [lrange $row 2 3]
 }
-foreach corner {SS FF} column {0 1} {
-  set values [lmap tap [dict keys $ends] {lindex [dict get $ends $tap] $column}]
-  both [format "tap spread at %s: %.1f ps (gate clock pins, %.1f..%.1f)" $corner \
-    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-# The band parts' registers below their taps, against the partitions' latency.
-set latencies_ss [register_latencies SS]
-set latencies_ff [register_latencies FF]
-foreach tap {west east ungated} {
-  set pins [dict get $band_registers $tap]
-  set output [pin_name [tap_output $tap]]
-  set ss [registers_mean $pins $latencies_ss]
-  set ff [registers_mean $pins $latencies_ff]
-  both [format "note: %s registers (%d) mean %.1f ps at SS, %.1f ps at FF, %.1f and %.1f after the tap" \
-    $tap [llength $pins] $ss $ff [expr {$ss - [pin_latency $output SS]}] [expr {$ff - [pin_latency $output FF]}]]
-}
-foreach note $view_notes {
-  both "note: $note"
-}
-close $report
+report_port_skew $latencies
 
 # TIMING WITH THE TREE
 # The SDC is read again with the tree in place, so that the port budgets count

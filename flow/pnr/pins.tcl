@@ -45,11 +45,21 @@ proc place_edge_pin {name layer edge position} {
     -force_to_die_boundary -placed_status
 }
 
-# Spread the ports evenly over the tracks between low and high (um) on one edge.
-proc place_group {names layer edge low high} {
+# Spread the ports evenly over the tracks between low and high (um) on one
+# edge, leaving out the tracks inside any of the spans (um) given.
+proc place_group {names layer edge low high {spans {}}} {
   set free {}
   foreach track [tracks $layer] {
-    if {$track >= round($low * $::dbu) && $track <= round($high * $::dbu)} {
+    if {$track < round($low * $::dbu) || $track > round($high * $::dbu)} {
+      continue
+    }
+    foreach span $spans {
+      if {$track >= [lindex $span 0] * $::dbu && $track <= [lindex $span 1] * $::dbu} {
+        set track {}
+        break
+      }
+    }
+    if {$track ne {}} {
       lappend free $track
     }
   }
@@ -157,8 +167,13 @@ switch $level {
     # Fabric on the west and MAC on the east, both within the band. North
     # pins stand above the NW slice's west end and cross it on M7. The clock
     # enters on the centre line.
-    place_group [ports rd_valid rd_seq* rd_data*] M6 left [expr {$band_low + 0.5}] [expr {$band_high - 0.5}]
-    place_group [ports tx_*] M6 right [expr {$band_low + 0.5}] [expr {$band_high - 0.5}]
+    # The core grid's M6 straps run through the band parts to both die edges,
+    # so the edge pins keep off their tracks.
+    source [file dirname [info script]]/top_grid.tcl
+    set core_low [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+    set straps [strap_spans M6 $core_low $band_low $band_high]
+    place_group [ports rd_valid rd_seq* rd_data*] M6 left [expr {$band_low + 0.5}] [expr {$band_high - 0.5}] $straps
+    place_group [ports tx_*] M6 right [expr {$band_low + 0.5}] [expr {$band_high - 0.5}] $straps
     set north_end [expr {$slice_width / 2}]
     place_group [ports desc_* cr_valid pclk presetn apb_*] M7 top 1.0 $north_end
     place_group [ports clk] M7 top [expr {$middle - 0.2}] [expr {$middle + 0.2}]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/top_views.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
-load_top 5_route.odb
+load_top 5_eco.odb
 
 set block [ord::get_db_block]
 
@@ -23,10 +23,12 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from cells: $renamed"
 
 # FINAL DATABASE
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
+# The database, the DEF and the abstract are written before extraction, which
+# drops the router's patches. The abstract blocks every occupied layer over
+# the whole die, as a hardened block is handed over.
 write_stage 6_final.odb
 write_def $build/6_final.def
+write_abstract_lef -bloat_occupied_layers $build/$level.lef
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/6_final.v
 define_process_corner -ext_model_index 0 X

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_views.tcl
+source [file dirname [info script]]/tap_report.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 
@@ -15,7 +16,7 @@ set block [ord::get_db_block]
 if {$step eq "global"} {
   # GLOBAL ROUTE
   # The partitions' abstracts block M1 to M5 over each partition, so signals
-  # cross them on M6 and M7 only. The H-tree nets keep their double-width rule.
+  # cross them on M6 and M7 only. The H-tree nets keep their wide rule.
   # The builder's rules on the band parts' trees go before routing, as at the
   # partitions, where the router stalled dropping them one congested net at a
   # time.
@@ -55,7 +56,7 @@ if {$step eq "global"} {
     -congestion_report_file $build/5_route_congestion.rpt
   estimate_parasitics -global_routing
   report_top_slack "Global route"
-  foreach name {htree_bar htree_leg_west htree_leg_east htree_leg_combine} {
+  foreach name {htree_port_out htree_root_out htree_bar_west_out htree_bar_east_out} {
     set layers {}
     foreach guide [[$block findNet $name] getGuides] {
       dict incr layers [[$guide getLayer] getName]
@@ -67,6 +68,23 @@ if {$step eq "global"} {
   puts "antenna violations on the global routes: $antenna_violations"
 
   write_stage 5_1_groute.odb
+
+  # REPORT
+  # Slew and setup left on the global routes go to the ECO stage. Repair here
+  # ran incrementally, one maze route per repeater, and had not finished its
+  # first pass after 15 minutes. The tap report gives the arrivals at the root
+  # gates on the global routes, which detailed routing follows. A fault in the
+  # reports must not cost the checkpoint, which make would delete.
+  if {[catch {
+    write_tap_report $build/htree_taps.rpt "global routes"
+    report_port_skew [clock_latencies]
+    report_checks -path_delay max -scenes SS -digits 1 -format end -group_path_count 10
+    report_checks -path_delay min -scenes FF -digits 1 -format end -group_path_count 5
+    report_hold_share
+    report_check_types -max_slew -max_capacitance -violators
+  } message]} {
+    puts "Report after global routing stopped: $message"
+  }
   puts "global routing run time [expr {[clock seconds] - $start}] s"
   exit
 }
@@ -125,6 +143,7 @@ puts "router markers after the last iteration: [drc_count $build/5_route_drc.rpt
 # delete with a failed stage.
 if {[catch {
   extract_routed $build/5_route.spef {SS FF}
+  write_tap_report $build/htree_taps.rpt "extracted"
   report_top_slack "Extracted"
   report_hold_share
 } message]} {

@@ -257,6 +257,36 @@ foreach chain $chains {
 }
 close $report
 
+# PARTITION CHAIN PORTS
+# The partitions' chains pass straight through the top, and each scan_in port
+# that meets a partition pin gets a buffer of its own beside the port, as the
+# top's own chains have.
+set passed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set partition_only [llength $loads]
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set partition_only 0
+    }
+  }
+  if {!$partition_only} {
+    continue
+  }
+  set feed [odb::dbNet_create $block scan_feed_$bit]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  new_buffer scan_in_buffer_$bit $net $feed {*}[port_centre [$bterm getName]]
+  incr passed
+}
+puts "Partition chain inputs buffered at their ports: $passed"
+
 # ENABLE TREE CLEAN-UP
 # Buffers of the scan_en tree that fed only SI pins are left without loads.
 set removed 0
