@@ -379,10 +379,15 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        (52.4% at the floorplan), 71% and 72% of M2 and M3 used at global route, 5,170
        router markers after four detailed iterations, 25 GB for the router.
      - high
-     - None yet. Candidates: fewer hold buffers (6.6% of cell area) through a tree with
-       less skew, layer adjustments that move vertical wires from M3 to M5 (48% used), and
-       a hold repair at global route that does not move cells.
-     - run 16
+     - The global-route stage now repairs hold before setup, which took the combine's
+       setup at global route from -130.8 ps to +1.0 ps. Overflow is horizontal (M2 and
+       M4) in a column east of the four template stores, which stand in one row across
+       54 um of the core and block M1 to M4, so east-west wires at their height detour
+       round them. Raising the M2 and M3 adjustment raised M2 usage (71.3% to 75.6%) and
+       was dropped. The detailed route now runs twenty iterations. Candidates: the stores
+       in a column along the west edge, and fewer hold buffers through a tree with less
+       skew.
+     - runs 16, 24
      - open
    * - N15
      - The specification gives the combine's root gate the terms of a slice gate, which
@@ -393,4 +398,29 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        job, which keep ``work_open`` set, and the bench passes every run at full and idle
        load; no proof covers it.
      - reading of the clock controller against the specification
+     - open
+   * - N16
+     - The partitions' ECO stopped in its detailed route with DRT-1231 (no access point)
+       on an untouched flop's scan-enable pin beside new hold buffers. ``pin_access``
+       found an access point for every pin, and a second detailed route in the same
+       session after the stop started from 760 violations and ended with 762.
+     - medium
+     - The ECO also routes again the nets of every cell within about 2 um of a changed
+       cell; the slice's ECO then routed to 0 markers. One ECO round leaves 30 slew pins
+       on the slice's rerouted wires, and a second round did not clear them (27 left,
+       hold -1.3 ps), so the stage runs one round.
+     - run 22
+     - open
+   * - N17
+     - A partition output reaching a root gate's enable has about 157 ps for the top's
+       wires and logic (176 ps if the combine met its 250 ps output budget), against
+       242 ps from the port budgets alone, since the gate's own delay to the partition
+       pin and its 40 to 77 ps setup come out of the cycle. The enables miss by -449 to
+       -509 ps at the top's global route.
+     - high
+     - None yet. The tree and repair stages now time every path at the partitions, and
+       the enable logic is placed toward its nets first. Candidates: ``ob_valid`` from a
+       flop beside the combine's pin, enable logic beside each gate, or a registered
+       enable term (an RTL change after freeze, with run 23 as its reason).
+     - run 23
      - open

@@ -270,3 +270,21 @@ has a record of its own under the title "Run NN".
      - -
      - -
      - -
+   * - 22
+     - slice
+     - rebuilt from the run 20 netlist, routed (0 markers), ECO with rerouted neighbours, GDS and views
+     - +11.0 (extracted)
+     - 0
+     - +11.6 (FF)
+     - 9
+     - 0
+     - n/m
+   * - 23
+     - top
+     - run 18's placement, reworked scan, H-tree and repair, global route; grid and ECO on copies of run 18's route
+     - -785.1 (global route)
+     - -244,320
+     - -130.1 (FF)
+     - 6,408
+     - -
+     - n/m

@@ -17,11 +17,14 @@ the partitions.
 
 **The design is not signed off.** The slice is signed off (run 15, SIGNOFF PASS, 27
 checks). The combine and the top are routed to GDS and have sign-off runs that fail (runs
-16 and 18): the combine's detailed route is not converged, and at the top the root clock
-gates' enables arrive about 350 ps after the gates' own clock, which no layout repair can
-close in the frozen RTL. Flat timing across the hierarchy misses setup by 809.9 ps and hold
-by 136.5 ps, and the routed H-tree's taps are 74.9 ps apart (run 19). The table gives what
-has been measured and names the run (records in `runs/`).
+16 and 18). Since then synthesis keeps every register name of the RTL (run 20), every chain
+shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
+0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
+up to global route (run 23). The combine's rebuild from the new netlist was in its detailed
+route when these records were written. Flat timing across the hierarchy misses setup by
+809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
+top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
+names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
 it"). From there an RTL change needs a reason from a report, a review or a failing test.
@@ -35,12 +38,12 @@ expressions (run 13).
 | SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
 | Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
 | Plain channels between partitions | <= 12 um | 8.04 um | 19 |
-| Tap arrival spread | 20 ps | 74.9 ps at SS, 56.5 ps at FF on the routed tree (miss); 18.4 ps in the H-tree stage's estimate | 18, 19 |
+| Tap arrival spread | 20 ps | 30.0 ps at SS, 27.2 ps at FF on the reworked tree's global routes (miss); 74.9 ps at SS on run 18's routed tree | 23, 19 |
 | Skew through the hierarchy | 100 ps | 198.4 ps at SS, 168.8 ps at FF (miss) | 19 |
 | Insertion delay | 595 ps | 718.3 ps at SS (miss) | 19 |
 | Hold buffers | < 8% of cell area | slice 2.78%, combine 6.55%, top 7.85% | 19 |
 | Idle power | <= 15% of full load | 2.5% (3.6 of 147.0 mW of standard-cell power) | 19 |
-| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.65%; top 8.0% VDD and 13.8% VSS (miss) | 15, 16, 18 |
+| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.65%; top 2.21% VDD and 2.15% VSS with the new grid on run 18's route (miss; 8.0% and 13.8% before) | 15, 16, 23 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
 | Last line to first header beat | <= 24 cycles | 24, no margin | 19, every bench run |
 | Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 19 |
@@ -67,10 +70,10 @@ package `rumur`).
 | `make synth report` | synthesis of every level and the cell-count report |
 | `make place-txg_slice` (and `txg_combine`, `txg_top`) | floorplan, pins, macros, power grid and placement, one checkpoint a stage |
 | `make final-txg_slice` (and `txg_combine`) | scan, clock tree, global and detailed route, ECO, GDS, LEF, netlist, SPEF and a Liberty view per corner |
-| `make scan-sim-txg_slice`, `make signoff-txg_slice` (and `txg_combine`) | the scan shift simulation, and the sign-off run of the level |
+| `make scan-sim-txg_slice`, `make signoff-txg_slice` (and `txg_combine`, `txg_top`) | the scan shift simulation (at the top, all 111 chains through its ports on every level's final netlist), and the sign-off run of the level |
 | `make scan-txg_top htree-txg_top repair-txg_top` | the top's scan stitching, H-tree with its tap report, and repair of its own paths against the partitions' final views |
-| `make global-route-txg_top route-txg_top final-txg_top`, `make signoff-txg_top` | the top's global and detailed routing, its GDS with the partitions merged, netlist and SPEF, and its sign-off run |
-| `make handoff` | every level's views (GDS, netlist, SPEF, SDC, and for the partitions LEF and Liberty) in `build/handoff/LEVEL/` |
+| `make global-route-txg_top route-txg_top eco-txg_top final-txg_top` | the top's global and detailed routing, its ECO, its GDS with the partitions merged, netlist, SPEF, LEF and a Liberty view per corner |
+| `make handoff` | every level's views (GDS, netlist, SPEF, SDC, LEF and Liberty) in `build/handoff/LEVEL/` |
 | `make groute-txg_top`, `make picture` | the top's global-route trial, and the layout picture |
 | `make signoff` | every level to GDS and its sign-off run, then the project's own scripts (hours; run nothing else beside it, since a sign-off run of a level takes up to 36 GB) |
 | `make check-targets`, `make check-selftest` | the project's own target scripts and flat timing, and each of them on its bad input |
@@ -95,31 +98,28 @@ package `rumur`).
 
 ## Open items
 
-- Top timing: the root clock gates' enables come from band registers and from the
-  combine's `ob_valid`, about 350 ps after the gates' own clock (the partitions' latency),
-  so setup misses by up to 802.5 ps at the gates. The enables are combinational in the
-  frozen RTL; a registered enable term, or a shorter partition latency, is needed.
-- Top clock: the router reshaped the H-tree, so its taps are 74.9 ps apart once routed
-  against 18.4 ps estimated; its trunk, bar and legs need fixed wires, or the taps matching
-  again on the routes. Its double-width rule breaks the deck's width rules on M6 and M7
-  (an even multiple of the minimum width), so it needs three times the width. `pclk` has
-  no tree. Skew through the hierarchy (198.4 ps) and
-  insertion delay (718.3 ps) follow from both.
-- Top layout: IR drop 8.0% on VDD and 13.8% on VSS at the slices; the `rd_` and `tx_` pins
-  on M6 share tracks with the M6 straps (46 router markers, 66 supply shorts, 2 LVS
-  shorts); 1,110 slew pins, mostly long scan links; hold repair stopped at its buffer limit
-  (7.85% of cell area); no shift simulation of the top's own chains; no LEF or Liberty view
-  of the whole block.
-- Combine: the detailed route is not converged (5,170 markers after four iterations; M2
-  and M3 at 71% and 72% of global-route capacity, final utilization 64.0% from 52.4%). The
-  hold repair at global route moves cells up to 18 um and undoes the setup repair, so
-  setup is -215.5 ps on the extracted wires, and the ECO stage does not repair a route with
-  over 2,000 marked nets (design review N14).
-- The register match against the RTL (`rtl`) fails at the combine and the top: synthesis
-  maps unpacked arrays to flip-flops without names, and merges the reset pipeline's
-  per-destination registers that the RTL keeps apart (design review N12).
-- The tap-spread script judges the H-tree stage's report, made on estimated wires; it
-  should read a report of the routed tree.
+- Top timing: a partition output has about 157 ps to reach a root gate's enable, and the
+  enables miss by about 450 to 500 ps at global route (design review N17). Needed:
+  `ob_valid` from a flop beside the combine's pin, the enable logic beside each gate, or a
+  registered enable term (an RTL change after freeze, reason run 23).
+- Top clock: the reworked tree keeps its shape, but its taps are 30.0 ps apart at global
+  route (west leg and band taps late), the router drops the width rule on the bar and legs,
+  the band parts' local gates arrive 27 to 76 ps after their taps, and the band trees share
+  M6 and M7 with the H-tree. Skew through the hierarchy (198.4 ps) and insertion (718.3 ps)
+  follow; the combine alone spans 112 ps inside.
+- Top layout: the new pins, grid (2.2% IR drop against 1.5%, not yet through the DRC deck)
+  and tree need a rebuild from the top's pins and a detailed route; the top's ECO stage has
+  not finished a detailed route; hold repair stops at its buffer limit (7.9%); 951 slew
+  pins at global route, mostly scan links.
+- Combine: the rebuild from the new netlist routes with twenty detailed iterations (run
+  24); its template stores stand in one row and block the horizontal tracks beside them
+  (design review N14). Run 16's sign-off fails on routing, DRC, LVS, slack, clocks and
+  electrical.
+- The new slice (run 22) has 30 slew pins after its ECO and no sign-off run; run 15 stays
+  the slice's sign-off (design review N16).
+- The register match against the RTL (`rtl`) passes on the new synthesised netlists of all
+  three levels (run 20); the combine's and the top's final netlists predate it and fail.
+- The ECO stages repeat each other (`flow/pnr/eco.tcl` and `flow/pnr/top_eco.tcl`).
 - Size: about 208,000 placed cells against about 111,000 (design review N4).
 - The latency from a segment's last line to its first header beat is 24 cycles, the limit
   (design review N3).
