@@ -288,3 +288,30 @@ has a record of its own under the title "Run NN".
      - 6,408
      - -
      - n/m
+   * - 24
+     - slice
+     - clean rebuild: routed, ECO, final views (repeats run 22)
+     - +11.0 (extracted)
+     - 0.0
+     - +11.6 (FF)
+     - n/m
+     - 0 markers
+     - n/m
+   * - 24
+     - combine
+     - clean rebuild: global route after repair; detailed route not finished in the run
+     - -30.3 (global route)
+     - -568.1
+     - -0.9 (FF)
+     - 1,814
+     - -
+     - n/m
+   * - 24
+     - top
+     - clean rebuild: grid (M8 offset 3.2 um after PDN-0179) and placement
+     - n/m
+     - n/m
+     - -
+     - -
+     - -
+     - n/m

@@ -20,8 +20,10 @@ checks). The combine and the top are routed to GDS and have sign-off runs that f
 16 and 18). Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
 0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
-up to global route (run 23). The combine's rebuild from the new netlist was in its detailed
-route when these records were written. Flat timing across the hierarchy misses setup by
+up to global route (run 23). Every level was then rebuilt from the checkout on a new
+machine (run 24): the slice repeated run 22 exactly, the top's grid needed a new M8 offset
+for its new die and the top was placed, and the combine reached global route (setup -30.3
+ps, 1,814 overflow); its detailed route was running when these records were written. Flat timing across the hierarchy misses setup by
 809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
 top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
 names the run (records in `runs/`).
@@ -107,12 +109,13 @@ package `rumur`).
   the band parts' local gates arrive 27 to 76 ps after their taps, and the band trees share
   M6 and M7 with the H-tree. Skew through the hierarchy (198.4 ps) and insertion (718.3 ps)
   follow; the combine alone spans 112 ps inside.
-- Top layout: the new pins, grid (2.2% IR drop against 1.5%, not yet through the DRC deck)
+- Top layout: the new pins, grid (2.2% IR drop against 1.5% on run 18's route, not yet through the DRC deck; on run 24's die the M8 offset moved to 3.2 um after PDN-0179, and its drop is not measured)
   and tree need a rebuild from the top's pins and a detailed route; the top's ECO stage has
   not finished a detailed route; hold repair stops at its buffer limit (7.9%); 951 slew
   pins at global route, mostly scan links.
-- Combine: the rebuild from the new netlist routes with twenty detailed iterations (run
-  24); its template stores stand in one row and block the horizontal tracks beside them
+- Combine: the rebuild from the new netlist misses setup by 30.3 ps at global route with
+  1,814 overflow and routes with twenty detailed iterations (run 24); its template stores
+  stand in one row and block the horizontal tracks beside them
   (design review N14). Run 16's sign-off fails on routing, DRC, LVS, slack, clocks and
   electrical.
 - The new slice (run 22) has 30 slew pins after its ECO and no sign-off run; run 15 stays
