@@ -391,8 +391,11 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        (2,270) or along the south edge (4,091), a 512-flop clock-branch window (7,209) and
        scan order by clock arrival (more hold buffers) were worse. The tree spreads
        76.7 ps at SS, the gated branches' means 195 to 231 ps at FF: balancing them is
-       the next candidate.
-     - runs 16, 24, 25
+       the next candidate. The route's 527 markers could not be repaired by ECO: routing
+       half the signal nets again took it to 103,152 violations and the router stopped
+       (DRT-0206), so the ECO stage now leaves a route standing when more than a quarter
+       of the nets would be routed again (run 26). The combine needs a new route.
+     - runs 16, 24, 25, 26
      - open
    * - N15
      - The specification gives the combine's root gate the terms of a slice gate, which
@@ -438,8 +441,11 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        paths. The east gate needed the combine's ``busy`` among its terms for that (an
        RTL change after freeze, with run 23 as its reason): without it the east
        assertion fails in all nine bench runs, which is the assertion seen to fail on a
-       bad input. The paths from the band registers to the enables stay timed and are
-       not yet measured on a tree built with the cut.
-     - run 23; bench with the assertions (9 of 9 pass), and without ``busy`` at the
+       bad input. The paths from the band registers to the enables stay timed; on the
+       tree built with the cut they miss by -189.3 to -294.9 ps after repair (11
+       endpoints), since the band registers are clocked 416 to 453 ps after the gates
+       to match the partitions' internal latency (run 26). Registers for the terms clocked near the root and computed a cycle
+       ahead, or a shorter common latency, are needed; neither is made.
+     - runs 23, 26; bench with the assertions (9 of 9 pass), and without ``busy`` at the
        east gate (9 of 9 fail)
-     - open (band-register paths not measured)
+     - open (band-register paths miss)

@@ -342,3 +342,30 @@ has a record of its own under the title "Run NN".
      - -
      - -
      - n/m
+   * - 26
+     - slice
+     - ECO stage with the reroute limit (repeats run 25: 204 cells, 4,183 nets), final views
+     - +11.2 (ECO, extracted)
+     - 0.0
+     - +11.6 (FF, ECO)
+     - n/m
+     - 0 markers
+     - n/m
+   * - 26
+     - combine
+     - full ECO tried (103,152 violations after its first detailed iteration, DRT-0206 in the fourth); the stage's new reroute limit keeps run 25's route; final views and sign-off (FAIL)
+     - -73.3 (sign-off)
+     - -3,024
+     - -0.2 (FF, sign-off)
+     - 1,814
+     - 542 markers
+     - 10,478.6
+   * - 26
+     - top
+     - H-tree with the fence-edge rule, repair and global route, against the combine's final views
+     - -397.2 (global route)
+     - -61,503.8
+     - -104.4 (FF)
+     - 3,624
+     - -
+     - n/m

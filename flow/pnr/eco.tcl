@@ -216,6 +216,20 @@ proc legalize_changed {before} {
 # in. Nets on the cells within about 2 um of a changed cell, in its row or the
 # rows above and below, are routed again too. Returns the nets.
 proc unroute_changed {before extra_nets} {
+  return [destroy_wires [nets_to_reroute $before $extra_nets]]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $nets
+}
+
+proc nets_to_reroute {before extra_nets} {
   set touched {}
   set changed_boxes {}
   foreach inst [$::block getInsts] {
@@ -268,12 +282,6 @@ proc unroute_changed {before extra_nets} {
     }
   }
   puts "Nets on the changed cells' neighbours: $neighbours"
-  foreach net [dict keys $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   return [dict keys $touched]
 }
 
@@ -375,7 +383,33 @@ if {[dict size $marker_nets] > $marker_limit} {
   puts "Hold endpoints mended by hand: $mended of [llength $left]"
 
   legalize_changed $before
-  set touched [unroute_changed $before [concat [dict keys $marker_nets] $crossing_nets]]
+  set touched [nets_to_reroute $before [concat [dict keys $marker_nets] $crossing_nets]]
+
+  # REROUTE LIMIT
+  # The incremental route sees every wired net's track as free, so a large
+  # reroute lands on the wires that stay. On the combine, 31,378 nets routed
+  # again (51% of its 61,499 signal nets) took the route from 527 markers to
+  # 103,152 after the first iteration, and the router stopped in its fourth
+  # with DRT-0206 (run 26); the slice's 4,183 of 20,993 (20%) routed clean
+  # (run 25). Above a quarter of the signal nets the routed database stands as
+  # it is, with its misses, and the level needs a new route rather than an ECO.
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      incr signal_nets
+    }
+  }
+  if {[llength $touched] > $signal_nets / 4} {
+    puts "ECO: [llength $touched] nets to route again, over a quarter of $signal_nets signal nets; the routed database stands as it is"
+    # A copy keeps its source's date; make needs the stage's own.
+    foreach {source target} {5_route.odb 5_eco.odb 5_route_drc.rpt 5_eco_drc.rpt} {
+      file copy -force $build/$source $build/$target
+      file mtime $build/$target [clock seconds]
+    }
+    puts "ECO run time [expr {[clock seconds] - $start}] s"
+    exit
+  }
+  destroy_wires $touched
   puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $touched] nets rerouted"
   global_route_unrouted
   set crossing_nets [guides_across_macros $touched]

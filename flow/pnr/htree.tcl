@@ -122,8 +122,44 @@ set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 proc new_cell {master name x y} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  clear_of_fence_edges $inst
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# FENCE EDGES
+# A cell whose box crosses a band part's edge fits neither the part's rows nor
+# the rows outside it, and the legaliser throws it far. Slice 1's clock pin
+# stands 0.5 um inside the east part, so the east bar end straddled the edge:
+# it went 80 um south, and the cells it displaced added 29% to the placement's
+# wire length (run 26). Such a cell moves to the side of the edge that holds
+# its centre, a site clear of it.
+proc clear_of_fence_edges {inst} {
+  set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+  foreach region [$::block getRegions] {
+    foreach area [$region getBoundaries] {
+      set box [$inst getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      lassign [$inst getLocation] x y
+      if {$cy >= [$area yMin] && $cy < [$area yMax]} {
+        foreach edge [list [$area xMin] [$area xMax]] {
+          if {$x0 < $edge && $x1 > $edge} {
+            set x [expr {$cx >= $edge ? $x + $edge + $site - $x0 : $x - ($x1 - $edge + $site)}]
+          }
+        }
+      }
+      if {$cx >= [$area xMin] && $cx < [$area xMax]} {
+        foreach edge [list [$area yMin] [$area yMax]] {
+          if {$y0 < $edge && $y1 > $edge} {
+            set y [expr {$cy >= $edge ? $y + $edge - $y0 : $y - ($y1 - $edge)}]
+          }
+        }
+      }
+      $inst setLocation $x $y
+    }
+  }
 }
 
 proc new_stage {master name input places} {
@@ -152,6 +188,7 @@ foreach side {west east} {
 
 foreach {tap gate} $taps {
   $gate setLocation {*}[lmap value [dict get $places $tap] {expr {$value - round(0.5 * $dbu)}}]
+  clear_of_fence_edges $gate
   $gate setPlacementStatus PLACED
   switch -glob $tap {
     u_slice0 - u_slice2 {set source [dict get $leg_nets west]}

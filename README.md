@@ -16,7 +16,7 @@ The picture is the placed top of run 25 (die 287.28 um square), drawn by
 
 **The design is not signed off.** The slice is signed off (run 25, SIGNOFF PASS, 28
 checks, on the netlist that keeps the RTL's register names; run 15 before it). The combine and the top are routed to GDS and have sign-off runs that fail (runs
-16 and 18). Since then synthesis keeps every register name of the RTL (run 20), every chain
+26 and 18). Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
 0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
 up to global route (run 23). Every level was then rebuilt from the checkout on a new
@@ -25,7 +25,12 @@ for its new die and the top was placed, and the combine reached global route (se
 ps, 1,814 overflow). In run 25 the partition outputs among the root gates' terms lost their
 setup paths to the gates' enables, on a rule that the clock controller asserts in every
 bench run (the east gate now also holds on the combine's `busy`), and the slice's ECO ends
-with a slew round that leaves it with 0 slew pins and 0 router markers. Flat timing across the hierarchy misses setup by
+with a slew round that leaves it with 0 slew pins and 0 router markers. In run 26 the
+combine's ECO, which would have routed half its nets again, stopped in the router, and the
+ECO stage now leaves such a route standing: the combine's final views are those of its
+detailed route (527 markers). The top's tree no longer puts a bar end across the east band
+part's edge, and the top reaches global route with its taps 17.5 ps apart at SS (8.1 ps at
+FF); its root gates' enables still miss from the band registers. Flat timing across the hierarchy misses setup by
 809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
 top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
 names the run (records in `runs/`).
@@ -37,21 +42,21 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -215.5 ps, top -802.5 ps | 19, 25, 16, 18 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine +2.4 ps, top -136.5 ps | 19, 25, 16, 18 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -73.3 ps, top -802.5 ps | 19, 25, 26, 18 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -0.2 ps (FF), top -136.5 ps | 19, 25, 26, 18 |
 | SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
 | Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
 | Plain channels between partitions | <= 12 um | 8.04 um | 19 |
-| Tap arrival spread | 20 ps | 30.0 ps at SS, 27.2 ps at FF on the reworked tree's global routes (miss); 74.9 ps at SS on run 18's routed tree | 23, 19 |
+| Tap arrival spread | 20 ps | 17.5 ps at SS, 8.1 ps at FF on the global routes (not yet routed); 74.9 ps at SS on run 18's routed tree | 26, 19 |
 | Skew through the hierarchy | 100 ps | 198.4 ps at SS, 168.8 ps at FF (miss) | 19 |
 | Insertion delay | 595 ps | 718.3 ps at SS (miss) | 19 |
 | Hold buffers | < 8% of cell area | slice 2.78%, combine 6.55%, top 7.85% | 19 |
 | Idle power | <= 15% of full load | 2.5% (3.6 of 147.0 mW of standard-cell power) | 19 |
-| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.65%; top 2.21% VDD and 2.15% VSS with the new grid on run 18's route (miss; 8.0% and 13.8% before) | 15, 16, 23 |
+| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 2.21% VDD and 2.15% VSS with the new grid on run 18's route (miss; 8.0% and 13.8% before) | 15, 26, 23 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
 | Last line to first header beat | <= 24 cycles | 24, no margin | 19, every bench run |
 | Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 19 |
-| Placed cells | about 111,000 | slice 20,564 (four copies), combine 63,606, top 62,307: 208,169 in all | 15, 16, 18 |
+| Placed cells | about 111,000 | slice 20,564 (four copies), combine 62,197, top 62,307: 206,760 in all | 15, 26, 18 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; slice 30 of 30, 19 of 20 | CI, 17 |
 
@@ -105,13 +110,17 @@ package `rumur`).
 - Top timing: the partition outputs' setup paths to the root gates' enables are cut on the
   rule that the clock controller asserts (run 25, design review N17; the east gate's new
   `busy` term is an RTL change after freeze, reason run 23). The paths from the band
-  registers to the enables stay timed and are not yet measured on a tree built with the
-  cut.
-- Top clock: the reworked tree keeps its shape, but its taps are 30.0 ps apart at global
-  route (west leg and band taps late), the router drops the width rule on the bar and legs,
-  the band parts' local gates arrive 27 to 76 ps after their taps, and the band trees share
-  M6 and M7 with the H-tree. Skew through the hierarchy (198.4 ps) and insertion (718.3 ps)
-  follow; the combine alone spans 112 ps inside.
+  registers to the enables miss by up to -294.9 ps after repair and -312.9 ps at global
+  route (run 26): the band registers are clocked 416 to 453 ps after the gates, to match
+  the partitions' internal latency. The terms need registers clocked near the root and
+  computed a cycle ahead, or the common latency must come down. The broadcast to the east
+  (`u_branch_west.bc_data`) misses by -397.2 ps at global route, and hold by -104.4 ps at
+  FF with the repair at its buffer limit (7.7% of cell area).
+- Top clock: the taps are 17.5 ps apart at global route (run 26), but the router drops the
+  width rule on the root's T and both legs (GRT-0273), the band parts' local gates arrive
+  up to 72 ps before their taps' registers, and the band trees share M6 and M7 with the
+  H-tree (2,802 of the 3,624 overflow on M6). Skew through the hierarchy (198.4 ps) and
+  insertion (718.3 ps) are those of run 19; the combine alone spans 112 ps inside.
 - Top layout: the new pins, grid (2.2% IR drop against 1.5% on run 18's route, not yet through the DRC deck; on run 24's die the M8 offset moved to 3.2 um after PDN-0179, and its drop is not measured)
   and tree need a rebuild from the top's pins and a detailed route; the top's ECO stage has
   not finished a detailed route; hold repair stops at its buffer limit (7.9%); 951 slew
@@ -121,17 +130,21 @@ package `rumur`).
   N14). Its placement routes with 21 overflow; the tree stage's 6,315 hold buffers (2,256
   of them on scan inputs), the clock and the scan links add the rest. Moving the template
   stores and longer clock-branch windows in the chains were tried and made it worse (run
-  25). Run 16's sign-off fails on routing, DRC, LVS, slack, clocks and electrical.
+  25). Its sign-off run fails on routing (542 markers), DRC (29), LVS (11 shorts), slack
+  (setup -73.3 ps, hold -0.2 ps), clock slew (111.4 ps at TT) and 298 slew pins (run 26).
 - A sign-off run of the slice takes up to 39 GB at four jobs and one of its checks more
   than 15 GB alone, so it cannot run beside a combine route (run 25).
 - The combine's detailed route converges slowly: 560 router violations after 20 iterations
-  (about four hours) and 527 after 21; its ECO was stopped in its detailed route (31,378
-  nets rerouted) to give the slice's sign-off the memory. The ECO, final views and sign-off
-  run, and so the top's tree and everything after it, wait for it. Its
-  tree spreads 76.7 ps at SS (gated branches 195 to 231 ps at FF, the ungated branch 213 to
-  278 ps), which drives its 6,315 hold buffers (design review N14).
+  (about four hours) and 527 after 21. Its ECO would route 31,378 of its nets again; tried
+  in full, the router went to 103,152 violations and stopped with DRT-0206 (run 26), so the
+  ECO stage leaves a route standing when more than a quarter of the nets would be routed
+  again, and the combine's misses (setup -73.3 ps, 301 slew pins, 527 markers) stand until
+  it is routed anew. Its tree spreads 76.7 ps at SS (gated branches 195 to 231 ps at FF,
+  the ungated branch 213 to 278 ps), which drives its 6,315 hold buffers (design review
+  N14).
 - The register match against the RTL (`rtl`) passes on the new synthesised netlists of all
-  three levels (run 20); the combine's and the top's final netlists predate it and fail.
+  three levels (run 20) and on the combine's final netlist (run 26); the top's final
+  netlist predates it and fails.
 - The ECO stages repeat each other (`flow/pnr/eco.tcl` and `flow/pnr/top_eco.tcl`).
 - Size: about 208,000 placed cells against about 111,000 (design review N4).
 - The latency from a segment's last line to its first header beat is 24 cycles, the limit
