@@ -77,7 +77,15 @@ output ``ob_valid`` and the one hold endpoint). Against run 16's sign-off the mi
 shrank: setup -215.5 to -73.3 ps, shorts 268 to 11, beyond-stock DRC markers 275 to 29,
 clock slew 121.6 to 111.4 ps; the slew pins did not (295 then, 298 now at SS). The run was
 repeated with ``--record`` on the new pending list, so that the figures in
-``runs/signoff.csv`` are this run's.
+``runs/signoff.csv`` are this run's (2,230 s, beside the top's global route):
+
+.. code-block:: text
+
+   signoff run -j 4 signoff/txg_combine.toml --record
+   SIGNOFF OPEN txg_combine (not signed off): 21 passed; open: routing, drc, lvs, slack,
+     clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every miss of the combine now stands in the pending list with its figure.
 
 H-tree: a bar end on the east band's edge
 -----------------------------------------
@@ -182,3 +190,11 @@ to -294.9 ps); at global route the broadcast registers ``u_branch_west.bc_data``
 partition's latency after it: the terms need registers clocked near the root and computed
 a cycle ahead, or a shorter common latency. That is a change of the clock controller and
 its callers, and it is not made in this run.
+
+Checks
+------
+
+CI (``.ci/run`` on a clean clone with an empty home) passed on 38cd677. A sign-off run of
+the slice at this commit, with ``--record``, was stopped by this run's memory watchdog at
+03:56 after 12 checks had passed (the memory left fell to 3 of 47 GB with nothing else
+running; run 25's peak left 7 GB), and was started again at two jobs.

@@ -7,18 +7,18 @@ txg_combine,bench_idle_start_ns,6542.6
 txg_combine,bench_latency_cycles,24
 txg_combine,bench_latency_queued_cycles,440
 txg_combine,bench_stream_rate_pct,100
-txg_combine,cell_area_um2,10574.1
+txg_combine,cell_area_um2,10478.6
 txg_combine,core_area_um2,18112.8
 txg_combine,die_area_um2,18699.7
 txg_combine,excepted_endpoints,0
 txg_combine,exceptions,3
-txg_combine,hold_slack_ns,0.002431
+txg_combine,hold_slack_ns,-0.000189
 txg_combine,period_ns,0.889
-txg_combine,power_mw,60.165
-txg_combine,setup_slack_ns,-0.215491
-txg_combine,synth_cells,44898
-txg_combine,timed_endpoints,58616
-txg_combine,wire_length_um,735329
+txg_combine,power_mw,60.2613
+txg_combine,setup_slack_ns,-0.073323
+txg_combine,synth_cells,44537
+txg_combine,timed_endpoints,58728
+txg_combine,wire_length_um,736451
 txg_slice,bench_cycles,7056
 txg_slice,bench_full_end_ns,5759.39
 txg_slice,bench_full_start_ns,1521.52

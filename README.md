@@ -15,8 +15,8 @@ The picture is the placed top of run 25 (die 287.28 um square), drawn by
 `flow/pnr/picture.tcl` (`make picture`) as a placement-density map over the partitions.
 
 **The design is not signed off.** The slice is signed off (run 25, SIGNOFF PASS, 28
-checks, on the netlist that keeps the RTL's register names; run 15 before it). The combine and the top are routed to GDS and have sign-off runs that fail (runs
-26 and 18). Since then synthesis keeps every register name of the RTL (run 20), every chain
+checks, on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
+list (run 26); the top's last routed build and sign-off run (run 18) fail. Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
 0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
 up to global route (run 23). Every level was then rebuilt from the checkout on a new
