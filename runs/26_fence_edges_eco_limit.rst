@@ -197,4 +197,19 @@ Checks
 CI (``.ci/run`` on a clean clone with an empty home) passed on 38cd677. A sign-off run of
 the slice at this commit, with ``--record``, was stopped by this run's memory watchdog at
 03:56 after 12 checks had passed (the memory left fell to 3 of 47 GB with nothing else
-running; run 25's peak left 7 GB), and was started again at two jobs.
+running; run 25's peak left 7 GB), and was started again at two jobs (2,000 s or so; the
+memory left fell to 7 GB):
+
+.. code-block:: text
+
+   signoff run -j 2 signoff/txg_slice.toml --record
+   SIGNOFF PASS txg_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+     goals, faults, record
+   setup_slack_ns=0.011437 hold_slack_ns=0.011536 power_mw=84.488 cell_area_um2=2723.3
+   mutants: survivor 97 (control), rtl/slice/txg_slice_rotate.sv:31 (N13)
+
+The slice is signed off at this commit with the ECO stage's reroute limit, with the figures
+of run 25; ``runs/signoff.csv`` now holds them.
+
+The top's detailed route (``make -k route-txg_top``, eight threads) was started from this
+run's global route after the sign-off runs, alone on the machine.

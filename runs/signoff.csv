@@ -27,18 +27,18 @@ txg_slice,bench_idle_start_ns,6542.6
 txg_slice,bench_latency_cycles,24
 txg_slice,bench_latency_queued_cycles,440
 txg_slice,bench_stream_rate_pct,100
-txg_slice,cell_area_um2,2708.66
-txg_slice,core_area_um2,9227.62
-txg_slice,die_area_um2,9674.59
+txg_slice,cell_area_um2,2723.33
+txg_slice,core_area_um2,9198.7
+txg_slice,die_area_um2,9644.73
 txg_slice,excepted_endpoints,0
 txg_slice,exceptions,3
-txg_slice,hold_slack_ns,0.010819
+txg_slice,hold_slack_ns,0.011536
 txg_slice,period_ns,0.889
-txg_slice,power_mw,84.4386
-txg_slice,setup_slack_ns,0.009586
-txg_slice,synth_cells,16959
+txg_slice,power_mw,84.488
+txg_slice,setup_slack_ns,0.011437
+txg_slice,synth_cells,16909
 txg_slice,timed_endpoints,12918
-txg_slice,wire_length_um,198802
+txg_slice,wire_length_um,197417
 txg_top,bench_cycles,7056
 txg_top,bench_full_end_ns,5759.39
 txg_top,bench_full_start_ns,1521.52

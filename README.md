@@ -14,8 +14,8 @@ of the slice partition (eight 128x64 register files each) and one combine partit
 The picture is the placed top of run 25 (die 287.28 um square), drawn by
 `flow/pnr/picture.tcl` (`make picture`) as a placement-density map over the partitions.
 
-**The design is not signed off.** The slice is signed off (run 25, SIGNOFF PASS, 28
-checks, on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
+**The design is not signed off.** The slice is signed off (runs 25 and 26, SIGNOFF PASS,
+on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
 list (run 26); the top's last routed build and sign-off run (run 18) fail. Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
 0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
@@ -42,8 +42,8 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -73.3 ps, top -802.5 ps | 19, 25, 26, 18 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -0.2 ps (FF), top -136.5 ps | 19, 25, 26, 18 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -73.3 ps, top -802.5 ps | 19, 26, 26, 18 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -0.2 ps (FF), top -136.5 ps | 19, 26, 26, 18 |
 | SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
 | Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
 | Plain channels between partitions | <= 12 um | 8.04 um | 19 |
