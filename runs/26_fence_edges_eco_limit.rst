@@ -212,7 +212,8 @@ The slice is signed off at this commit with the ECO stage's reroute limit, with 
 of run 25; ``runs/signoff.csv`` now holds them.
 
 The top's detailed route (``make -k route-txg_top``, eight threads) was started from this
-run's global route after the sign-off runs, alone on the machine. Its first iteration
-ended with 25,281 violations (run 18's: 27,732) at about 22 GB; the route was still running
+run's global route after the sign-off runs, alone on the machine. Its first two
+iterations ended with 25,281 and 3,553 violations (run 18's: 27,732 and 3,566) at about
+22 GB; the route was still running
 when this record was written, and its result, the top's ECO, final views, sign-off run and
 flat timing are for the next run. CI passed again on d92bd93.
