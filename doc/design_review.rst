@@ -398,9 +398,13 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        hold buffers against 6,315), but global route still overflows 1,803 (run 27): 417
        over the pin channel between the third and fourth store and 721 over the fourth
        store. Emptying the channels by soft blockages raised it to 2,175, so the two
-       stores' pin escapes fill the 9.7 um channel; wider channels or stores facing the
-       open core come next.
-     - runs 16, 24, 25, 26, 27
+       stores' pin escapes fill the 9.7 um channel. The two pairs now stand one above the
+       other at the west edge with a 13 um corridor between them, facing the middle of the
+       template write pins: 885 overflow, about 40 of it at the stores (run 28). The rest
+       lies in a column 60 to 110 um from the west edge, where each output bit's four
+       slice bits meet from the north and south edges and turn east on M2 and M4. Half
+       the hold buffers moved it by 71 and 46 only. Not yet routed in detail.
+     - runs 16, 24, 25, 26, 27, 28
      - open
    * - N15
      - The specification gives the combine's root gate the terms of a slice gate, which

@@ -1083,9 +1083,14 @@ Slice read data and pieces enter the north and south edges straight across the c
 from the slices' inner halves (1,174 pins on each 144 um edge, 3,000 M5 tracks). Job fields
 and template writes enter the west edge from the west part, and the stream leaves the east
 edge into the east part (579 pins on 1,145 M4 tracks of the 55 um edge). The four template
-macros stand in two mirrored pairs near the west edge, 28 um tall, with 9.72 um pin
-channels that open north and south (two thirds of a pair's 288 nets through one mouth at
-60% use) and 1.08 um between the pairs.
+macros stand in two mirrored pairs stacked one above the other, 6.48 um from the west edge,
+each pair with a 9.72 um pin channel (two thirds of a pair's 288 nets through one mouth at
+60% use). The channels open at their outer ends and into a 12.99 um corridor between the
+pairs, sized for the 256 read nets at the same use, which takes the write data in from the
+west and the read data out to the east. The corridor faces the middle of the template write
+pins, so the job-field pins below the pairs keep 36 um to pass. Side by side in one row
+across 54 um of the core, the second pair had stood where the slices' read data meets from
+the north and south edges, and the global route overflowed over it and its channel (run 28).
 
 Top logic and the east-bound bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -405,3 +405,39 @@ has a record of its own under the title "Run NN".
      - -
      - -
      - n/m
+   * - 28
+     - combine
+     - stores stacked in two pairs, corridor at the core's middle: placement, tree, global route (dropped)
+     - -85.1 (global route)
+     - -3,705.2
+     - -68.0 (FF, global route)
+     - 1,409
+     - -
+     - n/m
+   * - 28
+     - combine
+     - stores stacked in two pairs, corridor facing the template write pins: placement, tree, global route
+     - -134.6 (global route)
+     - -3,011.8
+     - -30.3 (FF, global route)
+     - 885
+     - -
+     - n/m
+   * - 28
+     - combine
+     - as the first, hold margin 5 ps (dropped): tree, global route
+     - -78.1 (global route)
+     - -2,611.1
+     - -60.4 (FF, global route)
+     - 1,338
+     - -
+     - n/m
+   * - 28
+     - combine
+     - as the second, hold margin 5 ps (dropped): tree, global route
+     - n/m
+     - n/m
+     - n/m
+     - 839
+     - -
+     - n/m

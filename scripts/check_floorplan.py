@@ -265,8 +265,9 @@ def pin_sides(report, level, design):
 def register_file_pairs(report, level, design, sizes):
     master = "fakeregfile_128x64" if level == "txg_slice" else "fakeregfile_64x64"
     count = 8 if level == "txg_slice" else 4
+    # Pairs are neighbours in order of rows, then of columns.
     names = sorted((name for name, (cell, _) in design.components.items() if cell == master),
-                   key=lambda name: design.components[name][1][0])
+                   key=lambda name: (design.components[name][1][1], design.components[name][1][0]))
     report.figure("%s count" % master, len(names), len(names) == count, "%d" % count)
     faults = []
     for left, right in zip(names[::2], names[1::2]):

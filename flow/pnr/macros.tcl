@@ -83,24 +83,44 @@ switch $level {
   }
 
   txg_combine {
-    # Four 64x64 files hold the templates. Two pairs stand side by side near
-    # the west edge, where the template rows arrive, centred in the band. The
-    # 6.48 um left at the west edge carries the west pins' nets around the
-    # files. The channels open north and south, and the channel is sized for
-    # two thirds of its nets leaving through one mouth.
+    # Four 64x64 files hold the templates, in two mirrored pairs stacked one
+    # above the other near the west edge, where the template rows arrive, and
+    # centred in the band. Side by side, the second pair stood where the
+    # slices' read data meets from the north and south edges, and the global
+    # route overflowed over it and its channel (run 27). Each pin channel
+    # opens at its outer end and into a corridor between the pairs, which
+    # takes the write data in from the west and the read data out to the
+    # east, 256 nets each. The 6.48 um left at the west edge carries the west
+    # pins' nets along the files to the corridor and around the pairs. A
+    # channel is sized for two thirds of its nets leaving through one mouth,
+    # and the corridor for the 256 read nets.
     set rams [macros_of fakeregfile_64x64]
     if {[llength $rams] != 4} {
       error "expected 4 fakeregfile_64x64, found [llength $rams]"
     }
     lassign [master_size fakeregfile_64x64] ram_width ram_height
     set pin_channel [expr {ceil([channel_width [expr {2 * 288 / 3}]] / 1.08) * 1.08}]
-    set pair_width [expr {2 * $ram_width + $pin_channel}]
-    set y [on_track [expr {($core_bottom + $core_top - $ram_height) / 2}] $ram_height 0]
-    foreach {left right} $rams pair {0 1} {
-      set x [expr {round((6.48 + $pair * ($pair_width + $pair_gap)) / 0.054) * 0.054 + $core_left}]
+    set corridor [expr {ceil([channel_width 256] / 1.08) * 1.08}]
+    set x [expr {round(6.48 / 0.054) * 0.054 + $core_left}]
+    # The corridor faces the middle of the template write pins, which leaves
+    # the job-field pins below the pairs room to pass (run 28).
+    set write_y {}
+    foreach bterm [$block getBTerms] {
+      if {[string match {tw_data*} [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend write_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+      }
+    }
+    if {[llength $write_y] != 256} {
+      error "expected 256 tw_data pins, found [llength $write_y]"
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$write_y] + [tcl::mathfunc::max {*}$write_y]) / 2}]
+    set low_y [on_track [expr {$middle - $corridor / 2 - $ram_height}] $ram_height 0]
+    set high_y [on_track [expr {$low_y + $ram_height + $corridor + 0.047}] $ram_height 0]
+    foreach {left right} $rams y [list $low_y $high_y] {
       place_pair $left $right $x $y $pin_channel $ram_width
     }
-    puts [format "Pin channels %.3f um, pairs %.3f um apart" $pin_channel $pair_gap]
+    puts [format "Pin channels %.3f um, corridor %.3f um" $pin_channel [expr {$high_y - $low_y - $ram_height}]]
   }
 
   txg_top {
@@ -194,13 +214,14 @@ proc cut_channel_rows {x0 y0 x1 y1} {
 }
 
 if {$level in $partitions} {
-  set rams [lsort -real -index 0 [lmap inst [$block getInsts] {
+  # Pairs are neighbours in order of rows, then of columns.
+  set rams [lsort -real -index 1 [lsort -real -index 0 [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    list [expr {double([[$inst getBBox] xMin]) / $dbu}] $inst
-  }]]
+    list [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $inst
+  }]]]
   foreach {left right} $rams {
-    set left_box [[lindex $left 1] getBBox]
-    set right_box [[lindex $right 1] getBBox]
+    set left_box [[lindex $left 2] getBBox]
+    set right_box [[lindex $right 2] getBBox]
     set x0 [expr {[$left_box xMax] + round(($halo + $strip) * $dbu)}]
     set x1 [expr {[$right_box xMin] - round(($halo + $strip) * $dbu)}]
     set y0 [expr {max([$left_box yMin] - round($mouth * $dbu), [$core yMin])}]

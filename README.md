@@ -33,7 +33,10 @@ part's edge, and the top reaches global route with its taps 17.5 ps apart at SS 
 FF); its root gates' enables still miss from the band registers. In run 27 the combine's tree
 balances its gated branches (5,946 hold buffers, 65.8 ps of skew) without changing its
 global-route overflow (1,803, at the template stores' pin channels), and the four-state run
-compiles again. Flat timing across the hierarchy misses setup by
+compiles again. In run 28 the two pairs of template stores stand one above the other at the
+west edge with a corridor between them, which halves the combine's global-route overflow
+(885); what is left lies where the slices' read data meets, east of the stores, and the
+combine has not yet been routed in detail from this floorplan. Flat timing across the hierarchy misses setup by
 809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
 top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
 names the run (records in `runs/`).
@@ -128,9 +131,13 @@ package `rumur`).
   and tree need a rebuild from the top's pins and a detailed route; the top's ECO stage has
   not finished a detailed route; hold repair stops at its buffer limit (7.9%); 951 slew
   pins at global route, mostly scan links.
-- Combine congestion (run 27): 417 of the 1,803 overflow lie over the 9.7 um channel
-  between the third and fourth template store and 721 over the fourth store; emptying the
-  channels of logic made it 2,175. The channels or the stores' facing need to change.
+- Combine congestion (run 28): with the template stores stacked in two pairs at the west
+  edge the global route overflows 885 (1,803 in run 27, with the stores in one row), about
+  40 of it at the stores and the rest in a column 60 to 110 um from the west edge, where
+  the read data of the north and south slices meets and turns east. The partition has only
+  M2 and M4 for those east-west wires; halving the hold buffers (margin 5 ps) moved the
+  overflow by 71 and 46 only. The new floorplan's global-route repairs, detailed route and
+  sign-off have not run.
 - Combine: the rebuild from the new netlist misses setup by 30.3 ps at global route with
   1,814 overflow and routes with twenty detailed iterations (runs 24, 25; design review
   N14). Its placement routes with 21 overflow; the tree stage's 6,315 hold buffers (2,256
