@@ -403,7 +403,8 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        template write pins: 885 overflow, about 40 of it at the stores (run 28). The rest
        lies in a column 60 to 110 um from the west edge, where each output bit's four
        slice bits meet from the north and south edges and turn east on M2 and M4. Half
-       the hold buffers moved it by 71 and 46 only. Not yet routed in detail.
+       the hold buffers moved it by 71 and 46 only. After the global-route repairs setup
+       is -10.8 ps and hold +9.7 ps at FF; not yet routed in detail.
      - runs 16, 24, 25, 26, 27, 28
      - open
    * - N15

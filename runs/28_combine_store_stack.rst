@@ -105,7 +105,16 @@ Figures not yet measured
 ------------------------
 
 Try b's setup at global route (-134.6 ps before the stage's repairs) is 67 ps worse than
-run 27's; its worst path was not read before this record was written.
+run 27's; its worst path was not read. The stage's repairs (hold first, then setup, each
+routed again incrementally) took it to the figures below in 3,976 s, with 0 antenna
+violations on the guides:
+
+.. code-block:: text
+
+   5_1_groute.log  Global route after hold repair: setup WNS -136.4 TNS -2786.0 at SS, hold WNS 9.7 at FF (18.0 at SS)
+   5_1_groute.log  Global route after repair: setup WNS -10.8 TNS -20.9 at SS, hold WNS 9.7 at FF (18.0 at SS)
+
+The overflow after the incremental routes was not read from the log.
 
 Try b's global-route repairs, detailed route, sign-off and the timing after them were not
 run in this record; the combine's final views, GDS and sign-off result are still those of

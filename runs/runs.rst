@@ -416,10 +416,10 @@ has a record of its own under the title "Run NN".
      - n/m
    * - 28
      - combine
-     - stores stacked in two pairs, corridor facing the template write pins: placement, tree, global route
-     - -134.6 (global route)
-     - -3,011.8
-     - -30.3 (FF, global route)
+     - stores stacked in two pairs, corridor facing the template write pins: placement, tree, global route and its repairs
+     - -10.8 (global route, repaired)
+     - -20.9
+     - +9.7 (FF, global route, repaired)
      - 885
      - -
      - n/m

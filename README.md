@@ -35,8 +35,9 @@ balances its gated branches (5,946 hold buffers, 65.8 ps of skew) without changi
 global-route overflow (1,803, at the template stores' pin channels), and the four-state run
 compiles again. In run 28 the two pairs of template stores stand one above the other at the
 west edge with a corridor between them, which halves the combine's global-route overflow
-(885); what is left lies where the slices' read data meets, east of the stores, and the
-combine has not yet been routed in detail from this floorplan. Flat timing across the hierarchy misses setup by
+(885); what is left lies where the slices' read data meets, east of the stores. After the
+stage's repairs the global route misses setup by 10.8 ps, and the combine has not yet been
+routed in detail from this floorplan. Flat timing across the hierarchy misses setup by
 809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
 top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
 names the run (records in `runs/`).
@@ -136,8 +137,9 @@ package `rumur`).
   40 of it at the stores and the rest in a column 60 to 110 um from the west edge, where
   the read data of the north and south slices meets and turns east. The partition has only
   M2 and M4 for those east-west wires; halving the hold buffers (margin 5 ps) moved the
-  overflow by 71 and 46 only. The new floorplan's global-route repairs, detailed route and
-  sign-off have not run.
+  overflow by 71 and 46 only. After the global-route stage's repairs setup is -10.8 ps
+  (TNS -20.9 ps) and hold +9.7 ps at FF on the guides; the detailed route and sign-off of
+  the new floorplan have not run.
 - Combine: the rebuild from the new netlist misses setup by 30.3 ps at global route with
   1,814 overflow and routes with twenty detailed iterations (runs 24, 25; design review
   N14). Its placement routes with 21 overflow; the tree stage's 6,315 hold buffers (2,256
