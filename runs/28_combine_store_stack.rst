@@ -116,6 +116,14 @@ violations on the guides:
 
 The overflow after the incremental routes was not read from the log.
 
+The detailed route of try b's databases (``make route-txg_combine``, eight threads) was
+started at the end of the session and had not ended when this record was written. Its
+first iterations against run 25's on the old floorplan:
+
+.. code-block:: text
+
+   5_route.log  iterations 0-2  52,208  20,586  18,711   (run 25: 54,137  21,907  19,666)
+
 Try b's global-route repairs, detailed route, sign-off and the timing after them were not
 run in this record; the combine's final views, GDS and sign-off result are still those of
 run 26. The combine's global route still overflows 885, all but about 40 of it in the column where
