@@ -404,8 +404,13 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        lies in a column 60 to 110 um from the west edge, where each output bit's four
        slice bits meet from the north and south edges and turn east on M2 and M4. Half
        the hold buffers moved it by 71 and 46 only. After the global-route repairs setup
-       is -10.8 ps and hold +9.7 ps at FF; not yet routed in detail.
-     - runs 16, 24, 25, 26, 27, 28
+       is -10.8 ps and hold +9.7 ps at FF; not yet routed in detail. Synthesis joins a
+       west and an east slice in each of a bit's pick gates. Kept apart in modules of their
+       own, the two sides cleared the column, but the picks of the bits that enter above and
+       below the template files then crowded the files' rows (995 to 2,684 overflow, setup
+       82 to 144 ps worse at global route, run 29), so the merge stays flat until the files
+       leave the read bits' columns.
+     - runs 16, 24, 25, 26, 27, 28, 29
      - open
    * - N15
      - The specification gives the combine's root gate the terms of a slice gate, which

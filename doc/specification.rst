@@ -1082,8 +1082,8 @@ Combine
 Slice read data and pieces enter the north and south edges straight across the channel
 from the slices' inner halves (1,174 pins on each 144 um edge, 3,000 M5 tracks). Job fields
 and template writes enter the west edge from the west part, and the stream leaves the east
-edge into the east part (579 pins on 1,145 M4 tracks of the 55 um edge). The four template
-macros stand in two mirrored pairs stacked one above the other, 6.48 um from the west edge,
+edge into the east part (579 pins on 2,658 M4 tracks, 1 um clear of either end of the
+129.6 um edge). The four template macros stand in two mirrored pairs stacked one above the other, 6.48 um from the west edge,
 each pair with a 9.72 um pin channel (two thirds of a pair's 288 nets through one mouth at
 60% use). The channels open at their outer ends and into a 12.99 um corridor between the
 pairs, sized for the 256 read nets at the same use, which takes the write data in from the

@@ -441,3 +441,57 @@ has a record of its own under the title "Run NN".
      - 839
      - -
      - n/m
+   * - 29
+     - slice
+     - rebuilt on a new machine to its final views and sign-off (repeats runs 26 and 27, SIGNOFF PASS)
+     - +11.4 (sign-off)
+     - 0.0
+     - +11.5 (sign-off)
+     - n/m
+     - 0 markers
+     - 2,723.3
+   * - 29
+     - combine
+     - run 28's try b repeated on the new machine: placement, tree, global route and its repairs
+     - -10.8 (global route, repaired)
+     - -20.9
+     - +9.7 (FF, global route, repaired)
+     - 885
+     - -
+     - n/m
+   * - 29
+     - combine
+     - merge sides kept apart, header with the west side (dropped): tree, global route
+     - -216.4 (global route)
+     - -9,717.1
+     - -32.0 (FF, global route)
+     - 2,684
+     - -
+     - n/m
+   * - 29
+     - combine
+     - merge sides kept apart, header in the merge (dropped): tree, global route
+     - -278.1 (global route)
+     - -16,222.0
+     - -46.8 (FF, global route)
+     - 1,959
+     - -
+     - n/m
+   * - 29
+     - combine
+     - as the last, no rows in the pin channels or the west strip (dropped): tree, global route
+     - -248.5 (global route)
+     - -5,398.9
+     - -122.2 (FF, global route)
+     - 1,147
+     - -
+     - n/m
+   * - 29
+     - combine
+     - as the last but one, no rows in the pin channels (dropped): tree, global route
+     - -268.1 (global route)
+     - -6,934.5
+     - -25.9 (FF, global route)
+     - 995
+     - -
+     - n/m

@@ -1,0 +1,130 @@
+Run 29: a new machine repeats runs 27 and 28, and the merge's sides kept apart
+============================================================================
+
+The machine had been replaced and the build folder was empty. From commit 281f2a8,
+``make synth`` took 2 min 42 s, then ``make final-txg_slice`` and the combine up to its
+global route ran side by side at four threads. The stages ran about twice as fast as in
+run 28 (the combine's placement 1,641 s against 3,166 s, its tree 1,056 s).
+
+Repeat on the new machine
+-------------------------
+
+The slice repeated run 27 to its final views, and its sign-off run repeated every figure of
+runs 26 and 27. ``--record`` wrote ``runs/signoff.csv`` again without a change:
+
+.. code-block:: text
+
+   signoff run -j 2 signoff/txg_slice.toml --record
+   SIGNOFF PASS txg_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.011437 hold_slack_ns=0.011536 power_mw=84.488 cell_area_um2=2723.3
+
+The combine repeated try b of run 28 line for line:
+
+.. code-block:: text
+
+   4_cts.log       clock SS: registers mean 327.5 ps, 292.4..356.3 (skew 63.9), 3327 port registers 319.0..341.3
+   4_cts.log       [INFO RSZ-0032] Inserted 5635 hold buffers.
+   4_cts.log       Functional mode: setup WNS 0.4 TNS 0.0 at SS, hold WNS 9.3 at FF (10.0 at SS)
+   5_1_groute.log  Total          1880524       1208334           64.26%             6 /  4 / 885
+   5_1_groute.log  [INFO GRT-0018] Total wirelength: 853594 um
+   5_1_groute.log  Global route after repair: setup WNS -10.8 TNS -20.9 at SS, hold WNS 9.7 at FF (18.0 at SS)
+
+The first global route of this repeat, and a try beside it, were stopped by the memory
+watchdog at 22:49 and 22:54, with 2 GB left, while the slice's sign-off run was at its
+largest check at two jobs. Both were started again once the sign-off run had ended. A
+sign-off run keeps the machine to itself, as the open items have said since run 25.
+
+The merge's picks (design review N14)
+-------------------------------------
+
+The overflow that run 28 left lies in a column 60 to 110 um from the combine's west edge.
+Each output bit takes one bit from each slice: u_slice0's and u_slice2's enter the west
+half of the north and south edges (x 7.6 to 67.1 um), u_slice1's and u_slice3's the east
+half at mirrored places (x 77.2 to 136.7 um), and the header comes from the template files
+at the west edge. Synthesis maps each bit's pick as below, so every gate joins a west and an
+east source and each bit crosses the middle three times (two gate inputs and the output):
+
+.. code-block:: text
+
+   beat_data[5] = NAND2( OA222(header_beat[5], response 0, response 3, masks),
+                         OA22(response 2, response 1, masks) )
+
+We tried keeping the two sides apart. The merge's picks were moved into modules of their
+own, which synthesis read on their own (``read_slang`` with the modules black-boxed, then
+each read as a top), kept through ABC with ``keep_hierarchy`` and flattened before the
+netlist was written. ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved the new
+``txg_merge`` equal to the old one (1,583 equivalence cells), and a copy with one mask
+swapped left 512 unproven. The bench passed (15 of 15) on try a's RTL. Since the flops have
+only QN, each kept module takes an inverter on every input, 2,868 cells and 1.3% of the
+cell area, which widened the combine by 1.3 um.
+
+Each try ran the combine's stage scripts at four threads in a scratch checkout, from
+synthesis to the global route's first congestion report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Tree skew at SS (ps), hold buffers
+     - Global route overflow (M2 / M3 / M4 / M5)
+     - Wirelength (um)
+     - Setup at global route, before repair (ps)
+   * - reference
+     - run 28's floorplan, flat merge
+     - 63.9, 5,635
+     - 885 (244 / 8 / 617 / 16)
+     - 853,594
+     - -134.6
+   * - a
+     - two kept modules, the header with the west side
+     - 40.7, 5,296
+     - 2,684 (690 / 131 / 1,799 / 64)
+     - 833,785
+     - -216.4
+   * - b
+     - one kept module for each side's two slices, the header picked in the merge
+     - 42.7, 5,641
+     - 1,959 (624 / 41 / 1,273 / 21)
+     - 828,628
+     - -278.1
+   * - c
+     - as b, no rows in the pin channels or in the strip west of the files
+     - 34.0, 5,255
+     - 1,147 (217 / 42 / 865 / 23)
+     - 834,646
+     - -248.5
+   * - d
+     - as b, no rows in the pin channels
+     - 51.1, 5,904
+     - 995 (272 / 65 / 632 / 26)
+     - 833,463
+     - -268.1
+
+In every try the column in the middle was clear (no overflow between x 40 and 110 um),
+and the wirelength fell by 2 to 3%. The overflow moved to the files' rows (x 0 to 40 um,
+y 37 to 106 um). The files stand in the columns of the bits that enter at x 7.6 to 34 um,
+about 230 from each west slice, and those bits' picks, kept apart from the east side, are
+now drawn to the files. Try c's congestion records between x 15 and 41 um name
+``u_merge.west_data`` 516 times and the files' read data 639 times. In try a the header
+logic joined them. Cutting the pin channels' rows brought the total back to 995, but no try
+beat the reference, and setup at global route was 82 to 144 ps worse. The RTL keeps the
+flat merge.
+
+The split pays only with the files out of the read bits' columns, which span x 7.6 to 137
+um. What is left there is the 7.6 um at the west edge, the 10 um gap in the middle and the
+8 um at the east edge, where the output pins stand. That is a change of the files' shape or
+of the slices' pin plan, and it was not tried.
+
+Detailed route of the reference
+-------------------------------
+
+``make route-txg_combine`` (eight threads) was started at 01:15 from the repeated global
+route, alone but for light jobs.
+
+Not run
+-------
+
+- The tries' global-route repairs and timing after them (tries c and d were stopped
+  during their repairs).
+- The top: it waits for the combine's final views.

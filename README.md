@@ -37,7 +37,10 @@ compiles again. In run 28 the two pairs of template stores stand one above the o
 west edge with a corridor between them, which halves the combine's global-route overflow
 (885); what is left lies where the slices' read data meets, east of the stores. After the
 stage's repairs the global route misses setup by 10.8 ps, and the combine has not yet been
-routed in detail from this floorplan. Flat timing across the hierarchy misses setup by
+routed in detail from this floorplan. In run 29 a new machine repeated the slice's sign-off and the combine's
+global route figure for figure. Keeping the merge's west and east picks apart in synthesis
+cleared that column but moved the overflow into the template files' rows (995 at best), so
+the merge stays flat. Flat timing across the hierarchy misses setup by
 809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
 top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
 names the run (records in `runs/`).
@@ -138,8 +141,13 @@ package `rumur`).
   the read data of the north and south slices meets and turns east. The partition has only
   M2 and M4 for those east-west wires; halving the hold buffers (margin 5 ps) moved the
   overflow by 71 and 46 only. After the global-route stage's repairs setup is -10.8 ps
-  (TNS -20.9 ps) and hold +9.7 ps at FF on the guides; the detailed route and sign-off of
-  the new floorplan have not run.
+  (TNS -20.9 ps) and hold +9.7 ps at FF on the guides. Synthesis pairs a west and an east
+  slice in each of a bit's pick gates, so every bit crosses the middle three times. With the
+  two sides kept in modules of their own the column cleared, but the picks of the bits that
+  enter above and below the files (x 7.6 to 34 um) crowded the files' rows instead (995 to
+  2,684 overflow, setup 82 to 144 ps worse, run 29). The split needs the files out of the
+  read bits' columns. The detailed route of run 28's floorplan was started in run 29; its
+  sign-off has not run.
 - Combine: the rebuild from the new netlist misses setup by 30.3 ps at global route with
   1,814 overflow and routes with twenty detailed iterations (runs 24, 25; design review
   N14). Its placement routes with 21 overflow; the tree stage's 6,315 hold buffers (2,256
