@@ -11,7 +11,8 @@ module txg_apb_bridge (
   output logic        access,
   input  logic [31:0] access_rdata,
   input  logic        access_error,
-  output logic        pending
+  output logic        pending,
+  output logic        pending_next
 );
 
   // REQUEST SYNCHRONISER
@@ -52,5 +53,9 @@ module txg_apb_bridge (
   end
 
   assign pending = request_synced || access;
+
+  // An access follows the synchronised request, so the request alone bounds the next
+  // pending. The synchroniser's first stage is not read, so a request's first cycle is missed.
+  assign pending_next = request_synced;
 
 endmodule

@@ -12,6 +12,7 @@ module txg_broadcast_branch (
   input  logic [5:0]   root_head_entry,
   input  logic [5:0]   root_tail_entry,
   output logic [1:0]   bc_valid,
+  output logic [1:0]   bc_valid_next,
   output logic [6:0]   bc_row,
   output logic [511:0] bc_data,
   output logic [5:0]   bc_cut,
@@ -21,6 +22,8 @@ module txg_broadcast_branch (
   output logic [5:0]   bc_head_entry,
   output logic [5:0]   bc_tail_entry
 );
+
+  assign bc_valid_next = root_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

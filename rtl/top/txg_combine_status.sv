@@ -13,8 +13,19 @@ module txg_combine_status (
   output logic       template_free_valid,
   output logic [3:0] template_free_id,
   output logic       segment_retire,
-  output logic       combine_busy
+  output logic       combine_busy,
+
+  // Next values for the clock controller
+  output logic       line_free_valid_next,
+  output logic       template_free_valid_next,
+  output logic       segment_retire_next,
+  output logic       combine_busy_next
 );
+
+  assign line_free_valid_next = lf_valid;
+  assign template_free_valid_next = tf_valid;
+  assign segment_retire_next = seg_retire;
+  assign combine_busy_next = busy;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

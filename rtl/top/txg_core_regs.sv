@@ -27,7 +27,8 @@ module txg_core_regs (
 
   // Configuration
   output logic        intake_enable,
-  output logic        clock_force
+  output logic        clock_force,
+  output logic        clock_force_next
 );
 
   localparam logic [31:0] IDENTITY = 32'h5458_4701;
@@ -58,6 +59,8 @@ module txg_core_regs (
   assign write_error = access && access_write && select_error && access_strb[0];
 
   // CTRL
+  assign clock_force_next = write_ctrl ? access_wdata[1] : clock_force;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       intake_enable <= 1'b1;

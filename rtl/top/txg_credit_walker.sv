@@ -25,6 +25,7 @@ module txg_credit_walker (
 
   // Credit
   output logic              credit_valid,
+  output logic              credit_valid_next,
   output logic [8:0]        credit_index,
   output logic              cr_valid
 );
@@ -229,6 +230,10 @@ module txg_credit_walker (
   end
 
   // MAP UPDATE
+  // A grant needs an active walker, so active bounds the next credit_valid and keeps the
+  // grant path's load as it is.
+  assign credit_valid_next = active;
+
   always_ff @(posedge west_clk) begin
     if (!reset_n) begin
       credit_valid <= 1'b0;

@@ -9,12 +9,14 @@ module txg_desc_port (
   input  logic         slot_available,
   input  logic         intake_done,
   output logic         held_valid,
+  output logic         held_valid_next,
   output logic [127:0] held_data
 );
 
   logic accept;
 
   assign accept = desc_valid && desc_ready;
+  assign held_valid_next = accept || (held_valid && !intake_done);
 
   // HANDSHAKE
   // Ready rises one cycle after the held descriptor is committed, so that it is computed
@@ -24,7 +26,7 @@ module txg_desc_port (
       held_valid <= 1'b0;
       desc_ready <= 1'b0;
     end else begin
-      held_valid <= accept || (held_valid && !intake_done);
+      held_valid <= held_valid_next;
       desc_ready <= intake_enable && slot_available && !held_valid && !accept;
     end
   end

@@ -13,14 +13,17 @@ module txg_header_stage (
 
   // Template write port
   output logic         tw_valid,
+  output logic         tw_valid_next,
   output logic [3:0]   tw_tmpl,
   output logic [1:0]   tw_row,
   output logic [255:0] tw_data,
 
   // Ring line free after the second half is written
   output logic         free_valid,
+  output logic         free_valid_next,
   output logic [8:0]   free_index,
-  output logic         pending
+  output logic         pending,
+  output logic         pending_next
 );
 
   localparam int DEPTH = 4;
@@ -29,6 +32,7 @@ module txg_header_stage (
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [2:0]       count;
+  logic [2:0]       count_next;
   logic             full;
   logic             half;
   logic             pop;
@@ -36,6 +40,8 @@ module txg_header_stage (
   assign full = count == 3'(DEPTH);
   assign pop = pending && half;
   assign pending = count != 3'd0;
+  assign count_next = count + 3'(line_valid) - 3'(pop);
+  assign pending_next = count_next != 3'd0;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -51,7 +57,7 @@ module txg_header_stage (
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count <= count + 3'(line_valid) - 3'(pop);
+      count <= count_next;
       if (pending) begin
         half <= !half;
       end
@@ -98,13 +104,16 @@ module txg_header_stage (
   assign head_half = half ? head[511:256] : head[255:0];
 
   // TEMPLATE WRITE REGISTERS
+  assign tw_valid_next = pending;
+  assign free_valid_next = pop;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tw_valid <= 1'b0;
       free_valid <= 1'b0;
     end else begin
-      tw_valid <= pending;
-      free_valid <= pop;
+      tw_valid <= tw_valid_next;
+      free_valid <= free_valid_next;
     end
   end
 

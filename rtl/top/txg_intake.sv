@@ -8,6 +8,7 @@ module txg_intake (
   input  logic [127:0] held_data,
   output logic         intake_done,
   output logic         intake_busy,
+  output logic         intake_busy_next,
 
   // Job table
   input  logic [2:0]   alloc_slot,
@@ -30,6 +31,7 @@ module txg_intake (
 
   // Job fields to the combine
   output logic         jf_valid,
+  output logic         jf_valid_next,
   output logic [3:0]   jf_tmpl,
   output logic [15:0]  jf_first_seq,
   output logic [7:0]   jf_hdr_len,
@@ -102,34 +104,41 @@ module txg_intake (
   } state_t;
 
   state_t state;
+  state_t state_next;
   logic   divider_done;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (held_valid && range_ok) begin
+          state_next = DIVIDE;
+        end else if (held_valid) begin
+          state_next = COMMIT;
+        end
+      end
+      DIVIDE: begin
+        if (divider_done) begin
+          state_next = COMMIT;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
     end else begin
-      case (state)
-        IDLE: begin
-          if (held_valid && range_ok) begin
-            state <= DIVIDE;
-          end else if (held_valid) begin
-            state <= COMMIT;
-          end
-        end
-        DIVIDE: begin
-          if (divider_done) begin
-            state <= COMMIT;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
     end
   end
 
   assign intake_done = state == COMMIT;
   assign intake_busy = state != IDLE;
+  assign intake_busy_next = state_next != IDLE;
 
   // CHECKED JOB
   logic        checked_range_error;
@@ -215,11 +224,13 @@ module txg_intake (
   end
 
   // JOB FIELDS
+  assign jf_valid_next = intake_done && !discard;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       jf_valid <= 1'b0;
     end else begin
-      jf_valid <= intake_done && !discard;
+      jf_valid <= jf_valid_next;
     end
   end
 

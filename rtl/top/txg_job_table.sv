@@ -34,6 +34,7 @@ module txg_job_table (
 
   // Slot contents
   output logic [7:0]        slot_open,
+  output logic [7:0]        slot_open_next,
   output logic [7:0]        slot_discard,
   output logic [7:0]        slot_which,
   output logic [7:0][15:0]  slot_first_seq,
@@ -81,17 +82,14 @@ module txg_job_table (
 
     assign written = job_write && alloc_slot == 3'(s);
     assign done = line_done && line_done_slot == 3'(s);
+    assign slot_open_next[s] = written || (slot_open[s] && !(done && remaining[s] == 13'd1));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         slot_open[s] <= 1'b0;
         which_next[s] <= 1'b0;
       end else begin
-        if (written) begin
-          slot_open[s] <= 1'b1;
-        end else if (done && remaining[s] == 13'd1) begin
-          slot_open[s] <= 1'b0;
-        end
+        slot_open[s] <= slot_open_next[s];
         if (written && !job_discard) begin
           which_next[s] <= !which_next[s];
         end

@@ -6,9 +6,12 @@ module txg_line_port (
   input  logic [15:0]  rd_seq,
   input  logic [511:0] rd_data,
   output logic         line_valid,
+  output logic         line_valid_next,
   output logic [15:0]  line_seq,
   output logic [511:0] line_data
 );
+
+  assign line_valid_next = rd_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -29,8 +29,10 @@ module txg_lookup (
 
   // Looked-up line
   output logic              active,
+  output logic              active_next,
   output logic              found_valid,
   output logic              found_drop,
+  output logic              found_drop_next,
   output logic [8:0]        found_index,
   output logic [511:0]      found_data,
   output logic [7:0]        found_slot,
@@ -210,5 +212,10 @@ module txg_lookup (
   end
 
   assign active = matched_valid || found_valid;
+
+  // Next values for the clock controller. An accepted or dropped line needs matched_valid,
+  // which stands in for accept here to keep the awaited-bit path off these outputs.
+  assign active_next = line_valid || matched_valid;
+  assign found_drop_next = matched_valid;
 
 endmodule

@@ -21,7 +21,12 @@ module txg_output_stage (
   output logic         tx_tlast,
 
   // Status
-  output logic         holding
+  output logic         holding,
+
+  // Next values for the clock controller
+  output logic         holding_next,
+  output logic         tx_tvalid_next,
+  output logic         ob_credit_next
 );
 
   // The buffer and the transmit register hold OB_CREDITS beats together, one for each
@@ -46,6 +51,12 @@ module txg_output_stage (
   assign push = ob_valid && (stall || !empty);
   assign pop = !stall && !empty;
   assign holding = !empty;
+
+  // The next values leave tx_tready out. A beat enters only with ob_valid, a stalled beat
+  // keeps tx_tvalid, and a credit needs tx_tvalid, so these bound each register's D.
+  assign holding_next = !empty || ob_valid;
+  assign tx_tvalid_next = tx_tvalid || !empty || ob_valid;
+  assign ob_credit_next = tx_tvalid;
 
   // POINTERS
   always_ff @(posedge east_clk) begin

@@ -22,11 +22,13 @@ module txg_planner (
 
   // Planned line and broadcast root
   output logic         active,
+  output logic         active_next,
   output logic         plan_done,
   output logic [2:0]   plan_slot,
   output logic         plan_discard,
   output logic [8:0]   plan_index,
   output logic [3:0]   root_valid,
+  output logic [3:0]   root_valid_next,
   output logic [511:0] root_data,
   output logic [5:0]   root_cut,
   output logic [6:0]   root_end,
@@ -246,6 +248,8 @@ module txg_planner (
   assign room_odd = short ? room_corrected[0] : room_estimated[0];
 
   // The root valid picks the slice by the sequence number's low bits.
+  assign root_valid_next = third_valid && !third_discard && !third_header ? 4'(1) << third_index[1:0] : 4'd0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       plan_done <= 1'b0;
@@ -254,7 +258,7 @@ module txg_planner (
     end else begin
       plan_done <= third_valid;
       plan_discard <= third_valid && third_discard;
-      root_valid <= third_valid && !third_discard && !third_header ? 4'(1) << third_index[1:0] : 4'd0;
+      root_valid <= root_valid_next;
     end
   end
 
@@ -271,5 +275,6 @@ module txg_planner (
   end
 
   assign active = first_valid || second_valid || third_valid || plan_done;
+  assign active_next = found_valid || first_valid || second_valid || third_valid;
 
 endmodule

@@ -7,7 +7,7 @@ module txg_reset_pipeline (
   output logic       west_reset_n,
   output logic       east_reset_n,
   output logic       always_on_reset_n,
-  output logic       gate_hold
+  output logic       gate_hold_next
 );
 
   // SYNCHRONISER
@@ -46,17 +46,10 @@ module txg_reset_pipeline (
   assign always_on_reset_n = always_on_n;
 
   // GATE HOLD
-  // The partitions register their reset once more, so the gates stay open for one cycle
-  // after the last stage releases.
-  logic any_stage;
-  logic any_stage_last;
-
-  assign any_stage = !synced_n || !root_n || !(&slice_n) || !combine_n || !west_n || !east_n || !always_on_n;
-
-  always_ff @(posedge clk) begin
-    any_stage_last <= any_stage;
-  end
-
-  assign gate_hold = any_stage || any_stage_last;
+  // The partitions register their reset once more, so the gates must stay open for one
+  // cycle after the last stage releases. The clock controller's holds register this term,
+  // which gives that cycle. The synchroniser's first stage feeds nothing but its second,
+  // so a reset reaches the holds one cycle after synced_n falls.
+  assign gate_hold_next = !synced_n || !root_n || !(&slice_n) || !combine_n || !west_n || !east_n || !always_on_n;
 
 endmodule

@@ -27,7 +27,8 @@ module txg_ring_map (
 
   // Status
   output logic [9:0] busy_count,
-  output logic       any_busy
+  output logic       any_busy,
+  output logic       any_busy_next
 );
 
   logic [511:0] busy;
@@ -132,17 +133,20 @@ module txg_ring_map (
 
   // BUSY COUNT
   logic [9:0] free_count;
+  logic [9:0] busy_count_next;
 
   assign free_count = 10'(combine_free_valid) + 10'(header_free_valid) + 10'(discard_free_valid);
+  assign busy_count_next = busy_count + 10'(credit_valid) - free_count;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy_count <= 10'd0;
     end else begin
-      busy_count <= busy_count + 10'(credit_valid) - free_count;
+      busy_count <= busy_count_next;
     end
   end
 
   assign any_busy = busy_count != 10'd0;
+  assign any_busy_next = busy_count_next != 10'd0;
 
 endmodule

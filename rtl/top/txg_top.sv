@@ -53,7 +53,7 @@ module txg_top (
   logic       west_reset_n;
   logic       east_reset_n;
   logic       always_on_reset_n;
-  logic       gate_hold;
+  logic       gate_hold_next;
 
   txg_reset_pipeline u_reset (
     .clk               (clk),
@@ -63,7 +63,7 @@ module txg_top (
     .west_reset_n      (west_reset_n),
     .east_reset_n      (east_reset_n),
     .always_on_reset_n (always_on_reset_n),
-    .gate_hold         (gate_hold)
+    .gate_hold_next    (gate_hold_next)
   );
 
   // ROOT CLOCK GATES
@@ -111,23 +111,26 @@ module txg_top (
   logic         slot_available;
   logic         intake_done;
   logic         descriptor_held;
+  logic         descriptor_held_next;
   logic [127:0] descriptor;
 
   txg_desc_port u_desc_port (
-    .clk            (clk),
-    .reset_n        (always_on_reset_n),
-    .desc_valid     (desc_valid),
-    .desc_ready     (desc_ready),
-    .desc_data      (desc_data),
-    .intake_enable  (intake_enable),
-    .slot_available (slot_available),
-    .intake_done    (intake_done),
-    .held_valid     (descriptor_held),
-    .held_data      (descriptor)
+    .clk             (clk),
+    .reset_n         (always_on_reset_n),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_data       (desc_data),
+    .intake_enable   (intake_enable),
+    .slot_available  (slot_available),
+    .intake_done     (intake_done),
+    .held_valid      (descriptor_held),
+    .held_valid_next (descriptor_held_next),
+    .held_data       (descriptor)
   );
 
   // INTAKE
   logic        intake_busy;
+  logic        intake_busy_next;
   logic [3:0]  alloc_pointer;
   logic        alloc_which;
   logic        job_write;
@@ -147,6 +150,7 @@ module txg_top (
   logic [15:0] job_base_segment;
 
   logic        jf_valid;
+  logic        jf_valid_next;
   logic [3:0]  jf_tmpl;
   logic [15:0] jf_first_seq;
   logic [7:0]  jf_hdr_len;
@@ -173,6 +177,7 @@ module txg_top (
     .held_data         (descriptor),
     .intake_done       (intake_done),
     .intake_busy       (intake_busy),
+    .intake_busy_next  (intake_busy_next),
     .alloc_slot        (alloc_pointer[2:0]),
     .alloc_which       (alloc_which),
     .job_write         (job_write),
@@ -191,6 +196,7 @@ module txg_top (
     .job_reciprocal    (job_reciprocal),
     .job_base_segment  (job_base_segment),
     .jf_valid          (jf_valid),
+    .jf_valid_next     (jf_valid_next),
     .jf_tmpl           (jf_tmpl),
     .jf_first_seq      (jf_first_seq),
     .jf_hdr_len        (jf_hdr_len),
@@ -216,6 +222,7 @@ module txg_top (
   logic              template_free_valid;
   logic [3:0]        template_free_id;
   logic [7:0]        slot_open;
+  logic [7:0]        slot_open_next;
   logic [7:0]        slot_discard;
   logic [7:0]        slot_which;
   logic [7:0][15:0]  slot_first_seq;
@@ -259,6 +266,7 @@ module txg_top (
     .template_free_valid (template_free_valid),
     .template_free_id    (template_free_id),
     .slot_open           (slot_open),
+    .slot_open_next      (slot_open_next),
     .slot_discard        (slot_discard),
     .slot_which          (slot_which),
     .slot_first_seq      (slot_first_seq),
@@ -287,22 +295,30 @@ module txg_top (
   logic [8:0] line_free_index;
   logic       segment_retire;
   logic       combine_busy;
+  logic       line_free_valid_next;
+  logic       template_free_valid_next;
+  logic       segment_retire_next;
+  logic       combine_busy_next;
 
   txg_combine_status u_combine_status (
-    .clk                 (clk),
-    .reset_n             (always_on_reset_n),
-    .lf_valid            (lf_valid),
-    .lf_index            (lf_index),
-    .tf_valid            (tf_valid),
-    .tf_tmpl             (tf_tmpl),
-    .seg_retire          (seg_retire),
-    .busy                (combine_busy_out),
-    .line_free_valid     (line_free_valid),
-    .line_free_index     (line_free_index),
-    .template_free_valid (template_free_valid),
-    .template_free_id    (template_free_id),
-    .segment_retire      (segment_retire),
-    .combine_busy        (combine_busy)
+    .clk                      (clk),
+    .reset_n                  (always_on_reset_n),
+    .lf_valid                 (lf_valid),
+    .lf_index                 (lf_index),
+    .tf_valid                 (tf_valid),
+    .tf_tmpl                  (tf_tmpl),
+    .seg_retire               (seg_retire),
+    .busy                     (combine_busy_out),
+    .line_free_valid          (line_free_valid),
+    .line_free_index          (line_free_index),
+    .template_free_valid      (template_free_valid),
+    .template_free_id         (template_free_id),
+    .segment_retire           (segment_retire),
+    .combine_busy             (combine_busy),
+    .line_free_valid_next     (line_free_valid_next),
+    .template_free_valid_next (template_free_valid_next),
+    .segment_retire_next      (segment_retire_next),
+    .combine_busy_next        (combine_busy_next)
   );
 
   // SUM-TABLE WINDOW
@@ -319,22 +335,25 @@ module txg_top (
 
   // READ-RETURN PORT
   logic         line_valid;
+  logic         line_valid_next;
   logic [15:0]  line_seq;
   logic [511:0] line_data;
 
   txg_line_port u_line_port (
-    .clk        (clk),
-    .reset_n    (always_on_reset_n),
-    .rd_valid   (rd_valid),
-    .rd_seq     (rd_seq),
-    .rd_data    (rd_data),
-    .line_valid (line_valid),
-    .line_seq   (line_seq),
-    .line_data  (line_data)
+    .clk             (clk),
+    .reset_n         (always_on_reset_n),
+    .rd_valid        (rd_valid),
+    .rd_seq          (rd_seq),
+    .rd_data         (rd_data),
+    .line_valid      (line_valid),
+    .line_valid_next (line_valid_next),
+    .line_seq        (line_seq),
+    .line_data       (line_data)
   );
 
   // RING MAPS
   logic       credit_valid;
+  logic       credit_valid_next;
   logic [8:0] credit_index;
   logic [8:0] walker_index;
   logic       walker_busy;
@@ -343,6 +362,7 @@ module txg_top (
   logic [8:0] awaited_index;
   logic [31:0] awaited_word;
   logic        lookup_active;
+  logic        lookup_active_next;
   logic       found_valid;
   logic [8:0] found_index;
   logic       header_free_valid;
@@ -351,6 +371,7 @@ module txg_top (
   logic [8:0] plan_index;
   logic [9:0] busy_count;
   logic       ring_busy;
+  logic       ring_busy_next;
 
   txg_ring_map u_ring_map (
     .clk                (west_clk),
@@ -372,7 +393,8 @@ module txg_top (
     .discard_free_valid (plan_discard),
     .discard_free_index (plan_index),
     .busy_count         (busy_count),
-    .any_busy           (ring_busy)
+    .any_busy           (ring_busy),
+    .any_busy_next      (ring_busy_next)
   );
 
   // CREDIT WALKER
@@ -396,12 +418,14 @@ module txg_top (
     .segment_retire     (segment_retire),
     .header_written     (header_free_valid),
     .credit_valid       (credit_valid),
+    .credit_valid_next  (credit_valid_next),
     .credit_index       (credit_index),
     .cr_valid           (cr_valid)
   );
 
   // JOB LOOKUP
   logic         found_drop;
+  logic         found_drop_next;
   logic [511:0] found_data;
   logic [7:0]   found_slot;
   logic         found_header;
@@ -421,6 +445,7 @@ module txg_top (
     .line_seq           (line_seq),
     .line_data          (line_data),
     .active             (lookup_active),
+    .active_next        (lookup_active_next),
     .awaited_index      (awaited_index),
     .awaited_word       (awaited_word),
     .slot_open          (slot_open),
@@ -438,6 +463,7 @@ module txg_top (
     .slot_base_segment  (slot_base_segment),
     .found_valid        (found_valid),
     .found_drop         (found_drop),
+    .found_drop_next    (found_drop_next),
     .found_index        (found_index),
     .found_data         (found_data),
     .found_slot         (found_slot),
@@ -454,7 +480,9 @@ module txg_top (
 
   // SEGMENT PLANNER
   logic         planner_active;
+  logic         planner_active_next;
   logic [3:0]   root_valid;
+  logic [3:0]   root_valid_next;
   logic [511:0] root_data;
   logic [5:0]   root_cut;
   logic [6:0]   root_end;
@@ -480,11 +508,13 @@ module txg_top (
     .oldest_segment     (oldest_segment),
     .oldest_entry       (oldest_entry),
     .active             (planner_active),
+    .active_next        (planner_active_next),
     .plan_done          (line_done),
     .plan_slot          (line_done_slot),
     .plan_discard       (plan_discard),
     .plan_index         (plan_index),
     .root_valid         (root_valid),
+    .root_valid_next    (root_valid_next),
     .root_data          (root_data),
     .root_cut           (root_cut),
     .root_end           (root_end),
@@ -497,27 +527,33 @@ module txg_top (
   // HEADER STAGING
   // Header lines leave the pipeline after the lookup, since the planner has nothing to add.
   logic         header_pending;
+  logic         header_pending_next;
   logic         tw_valid;
+  logic         tw_valid_next;
+  logic         header_free_valid_next;
   logic [3:0]   tw_tmpl;
   logic [1:0]   tw_row;
   logic [255:0] tw_data;
 
   txg_header_stage u_header_stage (
-    .clk        (west_clk),
-    .reset_n    (west_reset_n),
-    .scan_en    (scan_en),
-    .line_valid (found_valid && found_header && !found_discard),
-    .line_tmpl  (found_tmpl),
-    .line_row   (found_row),
-    .line_index (found_index),
-    .line_data  (found_data),
-    .tw_valid   (tw_valid),
-    .tw_tmpl    (tw_tmpl),
-    .tw_row     (tw_row),
-    .tw_data    (tw_data),
-    .free_valid (header_free_valid),
-    .free_index (header_free_index),
-    .pending    (header_pending)
+    .clk             (west_clk),
+    .reset_n         (west_reset_n),
+    .scan_en         (scan_en),
+    .line_valid      (found_valid && found_header && !found_discard),
+    .line_tmpl       (found_tmpl),
+    .line_row        (found_row),
+    .line_index      (found_index),
+    .line_data       (found_data),
+    .tw_valid        (tw_valid),
+    .tw_valid_next   (tw_valid_next),
+    .tw_tmpl         (tw_tmpl),
+    .tw_row          (tw_row),
+    .tw_data         (tw_data),
+    .free_valid      (header_free_valid),
+    .free_valid_next (header_free_valid_next),
+    .free_index      (header_free_index),
+    .pending         (header_pending),
+    .pending_next    (header_pending_next)
   );
 
   // BROADCAST BRANCHES
@@ -525,7 +561,9 @@ module txg_top (
   // u_slice2, the east branch u_slice1 and u_slice3. Both are one register after the root,
   // so every slice sees a line at the same edge.
   logic [1:0]        west_valid;
+  logic [1:0]        west_valid_next;
   logic [1:0]        east_valid;
+  logic [1:0]        east_valid_next;
   logic [1:0][6:0]   branch_row;
   logic [1:0][511:0] branch_data;
   logic [1:0][5:0]   branch_cut;
@@ -548,6 +586,7 @@ module txg_top (
     .root_head_entry (root_head_entry),
     .root_tail_entry (root_tail_entry),
     .bc_valid        (west_valid),
+    .bc_valid_next   (west_valid_next),
     .bc_row          (branch_row[0]),
     .bc_data         (branch_data[0]),
     .bc_cut          (branch_cut[0]),
@@ -571,6 +610,7 @@ module txg_top (
     .root_head_entry (root_head_entry),
     .root_tail_entry (root_tail_entry),
     .bc_valid        (east_valid),
+    .bc_valid_next   (east_valid_next),
     .bc_row          (branch_row[1]),
     .bc_data         (branch_data[1]),
     .bc_cut          (branch_cut[1]),
@@ -818,6 +858,9 @@ module txg_top (
 
   // OUTPUT STAGE
   logic output_holding;
+  logic output_holding_next;
+  logic tx_tvalid_next;
+  logic ob_credit_next;
 
   txg_output_stage u_output_stage (
     .clk               (clk),
@@ -835,7 +878,10 @@ module txg_top (
     .tx_tdata          (tx_tdata),
     .tx_tkeep          (tx_tkeep),
     .tx_tlast          (tx_tlast),
-    .holding           (output_holding)
+    .holding           (output_holding),
+    .holding_next      (output_holding_next),
+    .tx_tvalid_next    (tx_tvalid_next),
+    .ob_credit_next    (ob_credit_next)
   );
 
   // APB SLAVE
@@ -875,6 +921,7 @@ module txg_top (
   logic [31:0] access_rdata;
   logic        access_error;
   logic        apb_pending;
+  logic        apb_pending_next;
 
   txg_apb_bridge u_apb_bridge (
     .clk            (clk),
@@ -886,74 +933,102 @@ module txg_top (
     .access         (access),
     .access_rdata   (access_rdata),
     .access_error   (access_error),
-    .pending        (apb_pending)
+    .pending        (apb_pending),
+    .pending_next   (apb_pending_next)
   );
 
   // CORE REGISTERS
   logic clock_force;
+  logic clock_force_next;
   logic idle;
 
   txg_core_regs u_core_regs (
-    .clk            (west_clk),
-    .reset_n        (west_reset_n),
-    .access         (access),
-    .access_write   (request_write),
-    .access_addr    (request_addr),
-    .access_wdata   (request_wdata),
-    .access_strb    (request_strb),
-    .access_rdata   (access_rdata),
-    .access_error   (access_error),
-    .range_error    (range_error),
-    .sequence_error (sequence_error),
-    .line_drop      (found_drop),
-    .discard_event  (discard_event),
-    .job_event      (job_event),
-    .segment_retire (segment_retire),
-    .open_count     (open_count),
-    .busy_count     (busy_count),
-    .idle           (idle),
-    .intake_enable  (intake_enable),
-    .clock_force    (clock_force)
+    .clk              (west_clk),
+    .reset_n          (west_reset_n),
+    .access           (access),
+    .access_write     (request_write),
+    .access_addr      (request_addr),
+    .access_wdata     (request_wdata),
+    .access_strb      (request_strb),
+    .access_rdata     (access_rdata),
+    .access_error     (access_error),
+    .range_error      (range_error),
+    .sequence_error   (sequence_error),
+    .line_drop        (found_drop),
+    .discard_event    (discard_event),
+    .job_event        (job_event),
+    .segment_retire   (segment_retire),
+    .open_count       (open_count),
+    .busy_count       (busy_count),
+    .idle             (idle),
+    .intake_enable    (intake_enable),
+    .clock_force      (clock_force),
+    .clock_force_next (clock_force_next)
   );
 
   // CLOCK CONTROLLER
   txg_clock_control u_clock_control (
-    .clk             (clk),
-    .reset_n         (always_on_reset_n),
-    .gate_hold       (gate_hold),
-    .clock_force     (clock_force),
-    .descriptor_held (descriptor_held),
-    .intake_busy     (intake_busy),
-    .jobs_open       (slot_open != 8'd0),
-    .ring_busy       (ring_busy),
-    .line_valid      (line_valid),
-    .found_valid     (lookup_active),
-    .found_drop      (found_drop),
-    .planner_active  (planner_active),
-    .root_valid      (root_valid),
-    .west_valid      (west_valid),
-    .east_valid      (east_valid),
-    .header_pending  (header_pending),
-    .header_write    (tw_valid),
-    .header_free     (header_free_valid),
-    .job_fields      (jf_valid),
-    .credit_update   (credit_valid),
-    .line_free       (line_free_valid),
-    .template_free   (template_free_valid),
-    .segment_retire  (segment_retire),
-    .combine_busy    (combine_busy),
-    .apb_pending     (apb_pending),
-    .output_holding  (output_holding),
-    .tx_tvalid       (tx_tvalid),
-    .ob_credit       (ob_credit),
-    .slice_valid     (pc_valid | rr_valid),
-    .combine_valid   (ob_valid || lf_valid || tf_valid || seg_retire),
-    .ob_valid        (ob_valid),
-    .slice_enable    (slice_enable),
-    .combine_enable  (combine_enable),
-    .west_enable     (west_enable),
-    .east_enable     (east_enable),
-    .idle            (idle)
+    .clk                  (clk),
+    .reset_n              (always_on_reset_n),
+    .clock_force          (clock_force),
+    .descriptor_held      (descriptor_held),
+    .intake_busy          (intake_busy),
+    .jobs_open            (slot_open != 8'd0),
+    .ring_busy            (ring_busy),
+    .line_valid           (line_valid),
+    .found_valid          (lookup_active),
+    .found_drop           (found_drop),
+    .planner_active       (planner_active),
+    .root_valid           (root_valid),
+    .west_valid           (west_valid),
+    .east_valid           (east_valid),
+    .header_pending       (header_pending),
+    .header_write         (tw_valid),
+    .header_free          (header_free_valid),
+    .job_fields           (jf_valid),
+    .credit_update        (credit_valid),
+    .line_free            (line_free_valid),
+    .template_free        (template_free_valid),
+    .segment_retire       (segment_retire),
+    .combine_busy         (combine_busy),
+    .apb_pending          (apb_pending),
+    .output_holding       (output_holding),
+    .tx_tvalid            (tx_tvalid),
+    .ob_credit            (ob_credit),
+    .gate_hold_next       (gate_hold_next),
+    .descriptor_held_next (descriptor_held_next),
+    .line_valid_next      (line_valid_next),
+    .line_free_next       (line_free_valid_next),
+    .template_free_next   (template_free_valid_next),
+    .segment_retire_next  (segment_retire_next),
+    .combine_busy_next    (combine_busy_next),
+    .apb_pending_next     (apb_pending_next),
+    .tx_tvalid_next       (tx_tvalid_next),
+    .clock_force_next     (clock_force_next),
+    .intake_busy_next     (intake_busy_next),
+    .jobs_open_next       (slot_open_next != 8'd0),
+    .ring_busy_next       (ring_busy_next),
+    .found_valid_next     (lookup_active_next),
+    .found_drop_next      (found_drop_next),
+    .planner_active_next  (planner_active_next),
+    .root_valid_next      (root_valid_next),
+    .west_valid_next      (west_valid_next),
+    .east_valid_next      (east_valid_next),
+    .header_pending_next  (header_pending_next),
+    .header_write_next    (tw_valid_next),
+    .header_free_next     (header_free_valid_next),
+    .job_fields_next      (jf_valid_next),
+    .credit_update_next   (credit_valid_next),
+    .output_holding_next  (output_holding_next),
+    .ob_credit_next       (ob_credit_next),
+    .slice_valid          (pc_valid | rr_valid),
+    .combine_valid        (ob_valid || lf_valid || tf_valid || seg_retire),
+    .ob_valid             (ob_valid),
+    .slice_enable         (slice_enable),
+    .combine_enable       (combine_enable),
+    .west_enable          (west_enable),
+    .east_enable          (east_enable),
+    .idle                 (idle)
   );
 
   // SCAN
