@@ -760,12 +760,9 @@ Root clock gates
 ~~~~~~~~~~~~~~~~
 
 Each tap of the clock tree is a root-level clock gate (``txg_clock_gate`` around an ICG
-cell, test enable from ``scan_en``), driven by the clock controller. The enables are
-combinational from registered status, so a line captured at the ``rd_`` input register at
-edge t is seen by the west logic at edge t+1. Every gate is open while the reset is in the
-pipeline, from the synchroniser's output until one cycle after the last reset register
-releases, and while ``CTRL.CLOCK_FORCE`` is 1. Besides that, a gate is open while any of
-its terms holds:
+cell, test enable from ``scan_en``), driven by the clock controller. Every gate is open
+while the reset is in the pipeline and while ``CTRL.CLOCK_FORCE`` is 1. Besides that, a
+gate is open while any of its terms holds:
 
 .. list-table::
    :header-rows: 1
@@ -799,17 +796,51 @@ its terms holds:
      - ungated branch
      - always
 
-The partition outputs among these terms (``pc_valid``, ``rr_valid``, ``ob_valid``,
+The gates sit near the root of the tree, while the top's status registers are clocked a
+partition's latency later, so the terms do not drive the enables directly. Each gate has a
+hold register in the clock controller, on the ungated branch, and its enable is that
+register or'ed with the partition outputs among its terms. There are seven holds, one for
+each slice gate so that each can stand beside its gate, and one each for the combine, west
+and east gates. A hold loads, a cycle ahead, the next values of its gate's terms from the
+top's registers:
+
+* A register on the ungated branch loads its D input at every edge, so its next value is
+  that D input.
+* A register behind a root gate may keep its value instead, so its next value is its D
+  input or its output.
+* Where the exact D input would bring a long path into the hold, a superset stands in. The
+  lookup's ``matched_valid`` stands in for its accept, the walker's active flag for its
+  grant, and the output stage's next values leave ``tx_tready`` out.
+
+A hold is therefore set in every cycle in which one of its gate's terms is set, and a line
+captured at the ``rd_`` input register at edge t is still seen by the west logic at edge
+t+1. A gate closes one cycle later than before when the next value of its last term to
+fall includes that register's own output, and in the same cycle otherwise.
+
+The synchronisers' first stages feed nothing but their second stages, so the holds see a
+reset and an APB request one cycle late. For a reset a gate passes the edges from F+3
+rather than F+2 (edges as in Resets), still ahead of the resets at F+4 and F+5, and it
+closes after edge H+4 as before. For an APB request the west gate opens when the access
+strobe is set, and the core registers see that strobe at the first edge that the gate
+passes.
+
+The next values of the line and descriptor input registers carry ``rd_valid`` and
+``desc_valid``, and those of the combine's status registers and the output stage carry
+``lf_valid``, ``tf_valid``, ``seg_retire``, ``busy`` and ``ob_valid``. These paths into the
+holds stay timed, as do those into the registers themselves.
+
+The partition outputs among the gates' terms (``pc_valid``, ``rr_valid``, ``ob_valid``,
 ``lf_valid``, ``tf_valid``, ``seg_retire``) leave their partitions too late in the cycle to
 reach a gate clocked near the root, so the top's constraints cut their setup paths to the
 gates' enables. The cut rests on one rule, which the clock controller asserts on every
-bench run: whenever such an output is set in a cycle or in the cycle before, the same gate's
-terms from the top's own registers are set too. The enable then settles at 1 through timed
-paths, whatever the late output does. The east gate needs the combine's ``busy`` for this:
-without it, ``ob_valid`` alone opens the gate in every bench run.
+bench run: whenever such an output is set in a cycle or in the cycle before, the same
+gate's hold is set. The enable then settles at 1 through the hold's timed path, whatever
+the late output does. The east gate needs the combine's ``busy`` for this. A second
+assertion checks that in every cycle out of reset each gate's terms find its hold set. It
+takes the reset and the APB request as the holds see them, one cycle late.
 
-The ungated branch clocks the clock controller, the reset synchronisers and reset
-pipeline, the clk side of the APB handshake, the ``rd_`` and ``desc_`` input registers,
+The ungated branch clocks the clock controller and its holds, the reset synchronisers and
+reset pipeline, the clk side of the APB handshake, the ``rd_`` and ``desc_`` input registers,
 the top's input registers of the combine's line-free, template-free, retire and ``busy``
 signals, and the registers that drive ``desc_ready``, ``cr_valid`` and ``tx_tvalid``. A
 closed gate therefore cannot lose a pulse, a reset, an input or an output valid.
