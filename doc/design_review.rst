@@ -446,22 +446,24 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
      - high
      - The top's constraints cut the setup paths from the partition outputs to the
        gates' enables. The clock controller asserts, on every bench run, that whenever
-       such an output is set in a cycle or the cycle before, the same gate's terms from
-       the top's own registers are set too, so the enable settles at 1 through timed
-       paths. The east gate needed the combine's ``busy`` among its terms for that (an
-       RTL change after freeze, with run 23 as its reason): without it the east
-       assertion fails in all nine bench runs, which is the assertion seen to fail on a
-       bad input. The paths from the band registers to the enables stay timed; on the
-       tree built with the cut they miss by -189.3 to -294.9 ps after repair (11
-       endpoints), since the band registers are clocked 416 to 453 ps after the gates
-       to match the partitions' internal latency (run 26). Registers for the terms clocked near the root and computed a cycle
-       ahead, or a shorter common latency, are needed. A candidate with an early copy of
-       each of the 27 terms (same next state, an equality assertion each) passes the
-       bench (15 of 15, and 0 of 11 with one copy broken), but 9 copies start at input
-       ports (``rd_valid``, ``desc_valid``, ``tx_tready``) or combine outputs, where a
-       capture about 420 ps early leaves no budget and breaks the port-register skew
-       rule, and early copies in the chains need about 420 ps of shift hold. It is kept
-       out of the RTL (run 27).
-     - runs 23, 26, 27; bench with the assertions (9 of 9 pass), and without ``busy`` at
-       the east gate (9 of 9 fail)
-     - open (band-register paths miss)
+       such an output is set in a cycle or the cycle before, the same gate's hold is set,
+       so the enable settles at 1 through a timed path. The east gate needed the
+       combine's ``busy`` among its terms for that (an RTL change after freeze, with run
+       23 as its reason). The paths from the band registers to the enables then missed
+       by -189.3 to -294.9 ps after repair (11 endpoints), since those registers are
+       clocked 416 to 453 ps after the gates to match the partitions' internal latency
+       (run 26). Early copies of the 27 terms were kept out of the RTL, because 9 of them
+       start at input ports or combine outputs, where a capture about 420 ps early leaves
+       no budget (run 27). Each gate's enable is now a hold register in the clock
+       controller, on the ungated branch (one for each slice gate, and one each for the
+       combine, west and east gates), or'ed with the partition outputs among its terms.
+       A hold loads, a cycle ahead, the next values of its gate's terms: a register's D
+       input, or'ed with the register's output where the register sits behind a root
+       gate. The band registers no longer reach the enables, and the input ports and
+       partition outputs reach the holds at their usual capture time. A second assertion
+       checks that each gate's terms in a cycle find its hold set. The top's tree and
+       route have not been run with the holds yet.
+     - runs 23, 26, 27; bench with the assertions (11 of 11 pass), without the line
+       input register's next value in the holds (3 of 11 fail), and without ``busy`` in
+       the east hold (10 of 11 fail)
+     - open (the top's timing is not yet rerun with the holds)
