@@ -602,6 +602,20 @@ module txg_tb;
     wait_quiet(20000, "after the second reset");
     if (discarded_frames != 2) fail("the second reset did not catch the MAC in mid-frame");
     check_registers(0, 0, "core_reset");
+
+    // a third reset with the engine idle and CLOCK_FORCE off, so that only the reset opens the gates
+    cycles(100);
+    assert_core_reset();
+    cycles(12);
+    release_core_reset();
+    u_apb.access(0, ADDR_JOB_COUNT, 0, 0, 1, value, error, abandoned);
+    if (value != 0)
+      fail($sformatf("JOB_COUNT read in the first cycle after an idle core reset gave %h, slverr %0d", value, error));
+    expect_read(ADDR_JOB_COUNT, 0, "JOB_COUNT after an idle core reset");
+    expect_read(ADDR_SEG_COUNT, 0, "SEG_COUNT after an idle core reset");
+    submit(new_job(3000, 1448, 0));
+    wait_quiet(5000, "after the idle core reset");
+    check_registers(0, 0, "idle core reset");
   endtask
 
   // TEST: APB RESET
@@ -843,6 +857,13 @@ module txg_tb;
     submit(new_job(700, 1448, 1));
     wait_quiet(5000, "descriptor after idle");
 
+    // a stray line alone after idle, with no job, credit or access to open the gates
+    cycles(400);
+    inject_seq = 16'h2345;
+    while (inject_seq >= 0 && !failed) @(posedge clk);
+    cycles(20);
+    expect_read(ADDR_DROP_COUNT, 2, "lone stray line after idle");
+
     // one large job fills the ring while the MAC is stalled, then resumes
     cycles(400);
     latency_min = 8;
@@ -858,7 +879,7 @@ module txg_tb;
     expect_busy_status(RING_LINES, "ring full");
     mac_mode = MAC_READY;
     wait_quiet(20000, "large job after a long stall");
-    check_registers(ERROR_LINE_DROP, 1, "idle_busy");
+    check_registers(ERROR_LINE_DROP, 2, "idle_busy");
   endtask
 
   // TEST: WRAP
