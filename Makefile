@@ -12,7 +12,7 @@ export FLOW_HOME
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth report libs signoff signoff-txg_top signoff-early bench model ci ci-function ci-selftest ci-synth ci-place ci-early ci-floorplan
+.PHONY: all synth report libs signoff signoff-txg_top signoff-early bench bench-open-clock model ci ci-function ci-open-clock ci-selftest ci-synth ci-place ci-early ci-floorplan
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) early-$(level))
 .PHONY: $(foreach level,$(PARTITIONS),abstract-$(level)) groute-txg_top picture scan-txg_top htree-txg_top repair-txg_top
 .PHONY: global-route-txg_top route-txg_top eco-txg_top final-txg_top scan-sim-txg_top
@@ -208,12 +208,39 @@ signoff-early: $(foreach level,$(LEVELS),early-$(level))
 bench:
 	signoff run -j $(THREADS) signoff/txg_top.toml --only design,bench
 
+# The bench's runs beside a second copy of the top whose root gates never close. Registers are
+# compared every cycle, so a gate that closes while its logic still has work fails the run.
+# The sign-off bench may hold the design only once, so this bench is built here.
+OPEN_CLOCK_BUILD := $(BUILD_ROOT)/open_clock
+OPEN_CLOCK_FILES := sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv tb/ICGx2_ASAP7_75t_R.sv $(RTL_txg_top) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  tb/txg_open_clock_tb.sv
+OPEN_CLOCK_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-open-clock:
+	@mkdir -p $(OPEN_CLOCK_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(OPEN_CLOCK_BUILD)/obj --top-module txg_open_clock_tb -o bench \
+	  $(OPEN_CLOCK_FILES) > $(OPEN_CLOCK_BUILD)/build.log 2>&1 || { tail -n 20 $(OPEN_CLOCK_BUILD)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(OPEN_CLOCK_RUNS); do \
+	  $(OPEN_CLOCK_BUILD)/obj/bench +verilator+seed+1 +test=$$run > $(OPEN_CLOCK_BUILD)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(OPEN_CLOCK_BUILD)/$$run.log && ! grep -q 'BENCH FAIL\|%Error' $(OPEN_CLOCK_BUILD)/$$run.log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run: $$(grep -m 1 'OPEN-CLOCK\|BENCH FAIL\|%Error' $(OPEN_CLOCK_BUILD)/$$run.log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 model:
 	$(MAKE) -C model model
 
 # CONTINUOUS INTEGRATION
 # Each step is timed, and the first to fail stops the run.
-CI_STEPS := ci-function ci-selftest ci-synth ci-place ci-early ci-floorplan
+CI_STEPS := ci-function ci-open-clock ci-selftest ci-synth ci-place ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(BUILD_ROOT)
@@ -232,6 +259,8 @@ CI_JOBS := 12
 
 ci-function:
 	signoff run -j $(CI_JOBS) signoff/txg_top.toml --only lock,design,bench,mutants,coverage
+
+ci-open-clock: bench-open-clock
 
 # Each of the project's own target scripts must fail on its bad input.
 ci-selftest: check-selftest

@@ -82,7 +82,7 @@ package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage on the top; the self-test of the project's own scripts; synthesis of every level; the slice through placement with its checks; the early sign-off of every level; the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage on the top; the open-clock bench; the self-test of the project's own scripts; synthesis of every level; the slice through placement with its checks; the early sign-off of every level; the floorplan check |
 | `make synth report` | synthesis of every level and the cell-count report |
 | `make place-txg_slice` (and `txg_combine`, `txg_top`) | floorplan, pins, macros, power grid and placement, one checkpoint a stage |
 | `make final-txg_slice` (and `txg_combine`) | scan, clock tree, global and detailed route, ECO, GDS, LEF, netlist, SPEF and a Liberty view per corner |
@@ -95,6 +95,7 @@ package `rumur`).
 | `make check-targets`, `make check-selftest` | the project's own target scripts and flat timing, and each of them on its bad input |
 | `make model` | the Murphi models of the credit protocol and the sum-table fold (outside CI) |
 | `make bench` | design and bench checks alone |
+| `make bench-open-clock` | the bench's runs beside a copy of the top whose root gates never close, compared register by register |
 
 ## Contents
 
