@@ -48,8 +48,8 @@ set_false_path -from [get_ports presetn] -to [get_ports apb_ready]
 # The partition outputs among the root gates' terms leave their partitions late in the cycle,
 # while the gates stand near the root of the tree. Their setup paths to the gates' enables are
 # false: the clock controller asserts, on every bench run, that whenever such an output is set
-# in a cycle or in the cycle before, the same gate's terms from the top's own registers are set
-# too, so the enable settles at 1 through those timed paths whatever the output does (see the
+# in a cycle or in the cycle before, the same gate's hold register is set too, so the enable
+# settles at 1 through that register's timed path whatever the output does (see the
 # specification, Root clock gates). Hold stays checked.
 set_false_path -setup \
   -through [get_pins {u_slice*/pc_valid u_slice*/rr_valid u_combine/ob_valid u_combine/lf_valid u_combine/tf_valid u_combine/seg_retire}] \

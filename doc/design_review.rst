@@ -468,7 +468,10 @@ The plan's budgets were worked again with the synthesised and placed netlists (r
        partition outputs reach the holds at their usual capture time. A second assertion
        checks that each gate's terms in a cycle find its hold set. The top's tree and
        route have not been run with the holds yet.
-     - runs 23, 26, 27; bench with the assertions (11 of 11 pass), without the line
+     - runs 23, 26, 27, 29; bench with the assertions (11 of 11 pass), without the line
        input register's next value in the holds (3 of 11 fail), and without ``busy`` in
-       the east hold (10 of 11 fail)
+       the east hold (10 of 11 fail); open-clock bench (11 of 11 pass, and a stray line
+       fails ``idle_busy`` without the line input register's next value); top mutants 29
+       of 30, 19 of 20 in control (survivor 101 holds the east gate open, which no port
+       shows)
      - open (the top's timing is not yet rerun with the holds)

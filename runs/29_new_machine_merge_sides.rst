@@ -1,5 +1,5 @@
-Run 29: a new machine repeats runs 27 and 28, and the merge's sides kept apart
-============================================================================
+Run 29: a new machine repeats runs 27 and 28, the merge's sides, the root gates' holds
+=====================================================================================
 
 The machine had been replaced and the build folder was empty. From commit 281f2a8,
 ``make synth`` took 2 min 42 s, then ``make final-txg_slice`` and the combine up to its
@@ -116,6 +116,68 @@ um. What is left there is the 7.6 um at the west edge, the 10 um gap in the midd
 8 um at the east edge, where the output pins stand. That is a change of the files' shape or
 of the slices' pin plan, and it was not tried.
 
+Root gates' holds registered (design review N17)
+------------------------------------------------
+
+Run 26 left the root gates' enables missing by up to -294.9 ps from the band registers,
+which are clocked 416 to 453 ps after the gates. Each gate's enable is now a hold register
+in the clock controller, on the ungated branch, or'ed with the partition outputs among its
+terms (still cut in the SDC). There are seven: one for each slice gate, and one each for
+the combine, west and east gates. A hold loads its gate's terms a cycle ahead:
+
+- a register on the ungated branch gives its D input (``line_valid``, ``combine_busy``,
+  the free pulses and others), which is exact;
+- a register behind a root gate gives D or'ed with its output, since it keeps its value
+  while its gate is closed;
+- four terms take a wider value that covers D without a slow input (the lookup's accept,
+  the walker's grant and two output-stage terms with ``tx_tready``);
+- the two synchronised terms, the reset pipeline's hold and the APB request, are seen a
+  cycle late, since their first stage must not reach logic. No gated register reads
+  either in that cycle (gates first pass edge F+3 of a reset in place of F+2, before the
+  resets fall at F+4 and F+5, and the core registers see ``access`` a cycle after the
+  request), and the hold check skips them in that cycle alone.
+
+The clock controller asserts that a gate's terms in a cycle find its hold set, and the
+partition-output assertions now name the holds. The idle window keeps every gate closed
+(0 of 1,500 cycles open before and after), and in the workload run each gate is open one
+cycle less in 7,100 or so. Synthesis of the top gives 43,737 cells against 43,743 (seven
+hold flops in, one reset-pipeline flop out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design and bench (``--only design,bench``)
+     - 14 of 14, 15 of 15
+   * - four-state run
+     - pass, 0 unknown samples
+   * - the line input register's next value left out of the holds
+     - 3 of 11 bench runs fail at the slice hold check
+   * - ``busy`` left out of the east hold
+     - 10 of 11 fail
+   * - top mutants (``--only mutants``, two jobs, 694 s)
+     - 29 of 30, 19 of 20 in control
+   * - open-clock bench (``make bench-open-clock``)
+     - 11 of 11; with the line input register's next value left out (assertions compiled
+       out), ``idle_busy`` fails on its stray line; with the reset hold left out, 11 of 11 fail
+
+The open-clock bench is new: it runs each bench test beside a second copy of the top whose
+root gates never close, driven by the same pins, and compares ports, control registers and
+partition outputs every cycle. It stands outside the sign-off bench, which holds the design
+once. Two bench cases were added for it: an idle core reset with an access in the first
+cycle after it (without it, the hold check's reset exemption was never used), and a lone
+stray line after idle.
+
+The surviving control mutant (101) holds ``output_holding`` at 1 in the east hold, which
+keeps the east gate open. No port shows it, so no bench of the ports can kill it. The
+crossing from the APB side into the holds (``clock_force``'s next value takes the request's
+data while ``access`` is set) was read as a qualified crossing: the request registers load
+only while the request is low, and the existing 889 ps bound from pclk to clk covers the
+new paths. The sign-off crossing check could not run on the synthesised netlist, since it
+needs the partitions' final views, and it has not run. The top has not been placed or timed
+with the holds.
+
 Detailed route of the reference
 -------------------------------
 
@@ -127,4 +189,5 @@ Not run
 
 - The tries' global-route repairs and timing after them (tries c and d were stopped
   during their repairs).
-- The top: it waits for the combine's final views.
+- The top's tree, route and timing: they wait for the combine's final views.
+- The crossing check on the holds.

@@ -495,3 +495,12 @@ has a record of its own under the title "Run NN".
      - 995
      - -
      - n/m
+   * - 29
+     - top
+     - root gates' holds registered: RTL, bench, mutants, synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - n/m

@@ -68,7 +68,7 @@ expressions (run 13).
 | Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 19 |
 | Placed cells | about 111,000 | slice 20,564 (four copies), combine 62,197, top 62,307: 206,760 in all | 15, 26, 18 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; slice 30 of 30, 19 of 20 | CI, 17 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 29, 17 |
 
 ## Tools
 
@@ -123,8 +123,11 @@ package `rumur`).
   `busy` term is an RTL change after freeze, reason run 23). The paths from the band
   registers to the enables miss by up to -294.9 ps after repair and -312.9 ps at global
   route (run 26): the band registers are clocked 416 to 453 ps after the gates, to match
-  the partitions' internal latency. The terms need registers clocked near the root and
-  computed a cycle ahead, or the common latency must come down. The broadcast to the east
+  the partitions' internal latency. Since run 29 each gate's enable is a hold register in
+  the clock controller that loads its terms' next values a cycle ahead, so the band
+  registers no longer reach the gates; the top has not been placed or timed with it. A
+  control mutant of the new holds survives (101, `output_holding` stuck at 1 in the east
+  hold, which keeps the east gate open and shows at no port). The broadcast to the east
   (`u_branch_west.bc_data`) misses by -397.2 ps at global route, and hold by -104.4 ps at
   FF with the repair at its buffer limit (7.7% of cell area).
 - Top clock: the taps are 17.5 ps apart at global route (run 26), but the router drops the
