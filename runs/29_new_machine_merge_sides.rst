@@ -178,6 +178,23 @@ new paths. The sign-off crossing check could not run on the synthesised netlist,
 needs the partitions' final views, and it has not run. The top has not been placed or timed
 with the holds.
 
+The top was then synthesised, placed and scanned on the placed abstracts of the slice and
+of the reference combine (``make place-txg_top scan-txg_top``, four threads, beside the
+combine's route). Its tree needs the partitions' final views, so that is as far as it goes:
+
+.. code-block:: text
+
+   3_place.log  cells 47548, cell area 8958.9 um2, taps 126.8 um2, macros 57278.6 um2, core 82374.7 um2
+   3_place.log  worst slack max 22.6
+   3_place.log  placement run time 643 s
+   3_scan.log   15344 flops in 41 chains, longest 383, chain links 59912 um, 217 long links buffered
+   3_scan.log   worst slack max 16.9
+
+The slack is that of ideal clocks, which do not yet hold the gates 416 to 453 ps ahead of
+the band registers. The holds stand in the west part's fence with the rest of the west
+logic, and the H-tree stage does not yet place them beside their gates. The README's
+picture is this placement.
+
 Detailed route of the reference
 -------------------------------
 
@@ -189,5 +206,6 @@ Not run
 
 - The tries' global-route repairs and timing after them (tries c and d were stopped
   during their repairs).
-- The top's tree, route and timing: they wait for the combine's final views.
+- The top's tree, route and timing: they wait for the combine's final views. Placing each
+  hold beside its gate is not yet in the flow.
 - The crossing check on the holds.

@@ -497,8 +497,8 @@ has a record of its own under the title "Run NN".
      - n/m
    * - 29
      - top
-     - root gates' holds registered: RTL, bench, mutants, synthesis
-     - -
+     - root gates' holds registered: RTL, bench, mutants, synthesis, placement and scan
+     - +16.9 (scan, ideal clocks)
      - -
      - -
      - -

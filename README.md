@@ -11,7 +11,7 @@ of the slice partition (eight 128x64 register files each) and one combine partit
 
 ![Placed top level](doc/images/txg_top_placed.png)
 
-The picture is the placed top of run 25 (die 287.28 um square), drawn by
+The picture is the placed top of run 29, with the registered root-gate holds (die 287.28 um square), drawn by
 `flow/pnr/picture.tcl` (`make picture`) as a placement-density map over the partitions.
 
 **The design is not signed off.** The slice is signed off (runs 25, 26 and 27, SIGNOFF PASS,
@@ -125,7 +125,9 @@ package `rumur`).
   route (run 26): the band registers are clocked 416 to 453 ps after the gates, to match
   the partitions' internal latency. Since run 29 each gate's enable is a hold register in
   the clock controller that loads its terms' next values a cycle ahead, so the band
-  registers no longer reach the gates; the top has not been placed or timed with it. A
+  registers no longer reach the gates. The top is placed with it (run 29), but not timed:
+  the holds stand in the west part's fence, and the tree stage does not yet set them beside
+  their gates. A
   control mutant of the new holds survives (101, `output_holding` stuck at 1 in the east
   hold, which keeps the east gate open and shows at no port). The broadcast to the east
   (`u_branch_west.bc_data`) misses by -397.2 ps at global route, and hold by -104.4 ps at
