@@ -200,14 +200,16 @@ Detailed route of the reference
 
 ``make route-txg_combine`` (eight threads) was started at 01:15 from the repeated global
 route. The CI run, the top's placement and the N17 checks ran beside it. The first three
-iterations repeated run 28's, and the router then fell faster than in run 25 on the old
-floorplan (about 881 at the ninth iteration, 527 at the end):
+iterations repeated run 28's, and the router then fell much faster than in run 25 on the
+old floorplan (about 881 at the ninth iteration, 527 at the end):
 
 .. code-block:: text
 
-   5_route.log  iteration    0      1      2      3      4      5      6      7
-   5_route.log  violations   52208  20586  18711  5413   2595   1678   1125   745
-   5_route.log  minutes      15.9   18.1   16.5   12.7   5.5    4.1    2.9    2.6
+   5_route.log  iterations 0-7    52208  20586  18711  5413  2595  1678  1125  745
+   5_route.log  iterations 8-16   548    461    223    175   117   95    64    40    37
+
+The route had not ended when this record was written, and its ECO, final views and sign-off
+run were queued behind it.
 
 Not run
 -------
