@@ -208,8 +208,20 @@ old floorplan (about 881 at the ninth iteration, 527 at the end):
    5_route.log  iterations 0-7    52208  20586  18711  5413  2595  1678  1125  745
    5_route.log  iterations 8-16   548    461    223    175   117   95    64    40    37
 
-The route had not ended when this record was written, and its ECO, final views and sign-off
-run were queued behind it.
+The route ended at 25 violations after 21 iterations (about 2 h): 19 metal spacing (12 of
+them to VSS), 5 shorts and 1 cut spacing. The ECO stage then found 33,027 of the 63,389 signal nets to route
+again and left the route standing, as in run 26, so the final views are the detailed
+route's:
+
+.. code-block:: text
+
+   5_route.log  [INFO DRT-0199]   Number of violations = 25.
+   5_eco.log    Extracted, functional mode: setup WNS -98.1 TNS -2705.6 at SS, hold WNS 1.2 at FF (12.5 at SS)
+   5_eco.log    Routed: 309 slew and 0 load violations
+   5_eco.log    ECO: 33027 nets to route again, over a quarter of 63389 signal nets; the routed database stands as it is
+
+Setup lost 87 ps from the global route's repaired -10.8 ps. The GDS and views were written,
+and the sign-off run (``make signoff-txg_combine``, four jobs) was started behind them.
 
 Not run
 -------

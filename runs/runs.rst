@@ -504,3 +504,12 @@ has a record of its own under the title "Run NN".
      - -
      - -
      - n/m
+   * - 29
+     - combine
+     - run 28's floorplan: detailed route, ECO left the route standing, GDS and views
+     - -98.1 (extracted)
+     - -2,705.6
+     - +1.2 (FF, extracted)
+     - -
+     - 25 markers
+     - n/m

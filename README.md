@@ -152,9 +152,9 @@ package `rumur`).
   two sides kept in modules of their own the column cleared, but the picks of the bits that
   enter above and below the files (x 7.6 to 34 um) crowded the files' rows instead (995 to
   2,684 overflow, setup 82 to 144 ps worse, run 29). The split needs the files out of the
-  read bits' columns. The detailed route of run 28's floorplan fell to 37 violations by
-  its seventeenth iteration (527 after twenty-one on the old floorplan, run 29); its
-  sign-off had not run when this was written.
+  read bits' columns. The detailed route of run 28's floorplan ends at 25 markers (527 on
+  the old floorplan), but its ECO would route half the nets again and leaves it standing,
+  with setup at -98.1 ps, hold +1.2 ps at FF and 309 slew pins (run 29).
 - Combine: the rebuild from the new netlist misses setup by 30.3 ps at global route with
   1,814 overflow and routes with twenty detailed iterations (runs 24, 25; design review
   N14). Its placement routes with 21 overflow; the tree stage's 6,315 hold buffers (2,256
