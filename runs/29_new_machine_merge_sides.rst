@@ -221,7 +221,45 @@ route's:
    5_eco.log    ECO: 33027 nets to route again, over a quarter of 63389 signal nets; the routed database stands as it is
 
 Setup lost 87 ps from the global route's repaired -10.8 ps. The GDS and views were written,
-and the sign-off run (``make signoff-txg_combine``, four jobs) was started behind them.
+and the sign-off run (``make signoff-txg_combine``, four jobs, 2,790 s) followed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txg_combine (not signed off): 21 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off check
+     - Run 26
+     - Run 29
+   * - routing markers
+     - 542
+     - 25 (19 spacing, 5 shorts, 1 cut spacing)
+   * - DRC beyond the stock classes
+     - 29
+     - 2 (M4.S.1)
+   * - LVS shorts
+     - 11
+     - 2
+   * - setup at SS
+     - -73.3 ps, 76 endpoints
+     - -98.1 ps, 60 endpoints
+   * - hold
+     - -0.2 ps at FF, 1 endpoint
+     - -13.2 ps at SS, 131 endpoints (rr3_data ports to g_response[3])
+   * - slew pins at SS
+     - 298
+     - 306
+   * - clock slew at TT
+     - 111.4 ps
+     - 88.3 ps
+
+``record`` fails because runs/signoff.csv holds run 26's figures; it is written only by a
+sign-off run with ``--record``, which was not made. The pending rows now give run 29's
+figures. The misses left are those of a route that the ECO does not touch: the hold
+buffers, slew repairs and setup repairs of the ECO stage need a reroute of their own nets
+only, not the stage's choice between half the design and nothing.
 
 Not run
 -------

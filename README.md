@@ -52,8 +52,8 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -73.3 ps, top -802.5 ps | 19, 26, 26, 18 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -0.2 ps (FF), top -136.5 ps | 19, 26, 26, 18 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -802.5 ps | 19, 29, 29, 18 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -136.5 ps | 19, 19, 29, 29, 18 |
 | SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
 | Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
 | Plain channels between partitions | <= 12 um | 8.04 um | 19 |
@@ -154,7 +154,9 @@ package `rumur`).
   2,684 overflow, setup 82 to 144 ps worse, run 29). The split needs the files out of the
   read bits' columns. The detailed route of run 28's floorplan ends at 25 markers (527 on
   the old floorplan), but its ECO would route half the nets again and leaves it standing,
-  with setup at -98.1 ps, hold +1.2 ps at FF and 309 slew pins (run 29).
+  with setup at -98.1 ps, hold +1.2 ps at FF and 309 slew pins. Its sign-off run reads 25
+  router markers, 2 DRC markers, 2 shorts, setup -98.1 ps and hold -13.2 ps at the rr3_data
+  ports, against 542, 29, 11, -73.3 and -0.2 in run 26 (run 29).
 - Combine: the rebuild from the new netlist misses setup by 30.3 ps at global route with
   1,814 overflow and routes with twenty detailed iterations (runs 24, 25; design review
   N14). Its placement routes with 21 overflow; the tree stage's 6,315 hold buffers (2,256
