@@ -53,7 +53,7 @@ expressions (run 13).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -802.5 ps | 19, 29, 29, 18 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -136.5 ps | 19, 19, 29, 29, 18 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -136.5 ps | 19, 29, 29, 18 |
 | SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
 | Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
 | Plain channels between partitions | <= 12 um | 8.04 um | 19 |
