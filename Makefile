@@ -174,14 +174,21 @@ $(BUILD_ROOT)/txg_top/groute_trial.rpt: $(BUILD_ROOT)/txg_top/3_place.odb flow/p
 	LEVEL=txg_top BUILD=$(BUILD_ROOT)/txg_top SDC=constraints/txg_top.func.sdc \
 	  openroad -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/txg_top/groute_trial.log flow/pnr/groute_trial.tcl
 
-# PICTURE
-# The placed top for the README, drawn off screen.
-picture: doc/images/txg_top_placed.png
+# PICTURES
+# The placed and the routed top for the README, drawn off screen.
+picture: doc/images/txg_top_placed.png doc/images/txg_top_routed.png
 
 doc/images/txg_top_placed.png: $(BUILD_ROOT)/txg_top/3_place.odb flow/pnr/picture.tcl
 	@mkdir -p $(@D)
-	LEVEL=txg_top BUILD=$(BUILD_ROOT)/txg_top SDC=constraints/txg_top.func.sdc IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEVEL=txg_top BUILD=$(BUILD_ROOT)/txg_top SDC=constraints/txg_top.func.sdc IMAGE=$@ CHECKPOINT=3_place.odb \
+	  QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/txg_top/picture.log flow/pnr/picture.tcl
+
+doc/images/txg_top_routed.png: $(BUILD_ROOT)/txg_top/5_route.odb flow/pnr/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=txg_top BUILD=$(BUILD_ROOT)/txg_top SDC=constraints/txg_top.func.sdc IMAGE=$@ CHECKPOINT=5_route.odb \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/txg_top/picture_routed.log flow/pnr/picture.tcl
 
 # SYNTHESIS REPORT
 report: $(BUILD_ROOT)/synth_report.rst

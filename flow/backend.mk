@@ -9,7 +9,7 @@ $(call pnr_stage,$(1),scan,3_place.odb,3_scan)
 $(call pnr_stage,$(1),cts,3_scan.odb,4_cts)
 $(call pnr_stage,$(1),route,4_cts.odb,5_1_groute)
 $(call pnr_stage,$(1),route,5_1_groute.odb,5_route)
-$(call pnr_stage,$(1),eco,5_route.odb,5_eco)
+$(call eco_stage,$(1))
 $(call pnr_stage,$(1),finish,5_eco.odb,6_final)
 
 $(BUILD_ROOT)/$(1)/5_1_groute.odb: export ROUTE_STEP := global
@@ -33,6 +33,23 @@ scan-sim-$(1): $(BUILD_ROOT)/$(1)/6_final.v
 
 signoff-$(1): final-$(1) scan-sim-$(1)
 	signoff run -j $(THREADS) signoff/$(1).toml
+endef
+
+# The ECO stage ends with exit code 3 when the detailed router stops on a pin
+# without access point (DRT-1231), having named the pin's cell in
+# 5_eco_access.txt; it then runs again from the routed database with that
+# cell's nets routed again too, five attempts at most.
+define eco_stage
+$(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/5_route.odb flow/pnr/eco.tcl flow/pnr/settings.tcl constraints/$(1).func.sdc
+	rm -f $(BUILD_ROOT)/$(1)/5_eco_access.txt
+	for attempt in 1 2 3 4 5; do \
+	  LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_ROOT)/$(1)/5_eco.log flow/pnr/eco.tcl; \
+	  status=$$$$?; \
+	  [ $$$$status -eq 3 ] || exit $$$$status; \
+	  cp $(BUILD_ROOT)/$(1)/5_eco.log $(BUILD_ROOT)/$(1)/5_eco_attempt$$$$attempt.log; \
+	done; \
+	echo "ECO: DRT-1231 in five attempts" >&2; exit 1
 endef
 
 # Each Liberty view is written in a session with its corner alone.

@@ -29,11 +29,13 @@ set block [ord::get_db_block]
 
 # VIOLATIONS
 # The routed database is timed on its extracted wires, shift paths included.
-# Hold keeps 10 ps inside the partition, because flat timing across the
-# levels reads it 4 to 6 ps worse than the partition alone. A round runs
-# where setup fails, hold is under that margin, a slew or load limit is
-# broken, or a net must be routed again.
-set hold_goal 10.0
+# Hold keeps a margin inside the partition, because flat timing across the
+# levels reads it 4 to 6 ps worse than the partition alone. The slice keeps
+# 10 ps. On the combine 10 ps took 2,033 hold buffers on 1,871 endpoints
+# (run 29), most of them where the slices' read data meets in its crowded
+# middle, so it keeps 6. A round runs where setup fails, hold is under that
+# margin, a slew or load limit is broken, or a net must be routed again.
+set hold_goal [dict get {txg_slice 10.0 txg_combine 6.0} $level]
 free_scan_enable
 report_corner_slack "Routed"
 set ss [sta::find_scene SS]
@@ -214,9 +216,63 @@ proc legalize_changed {before} {
 # wires. The detailed router stopped with DRT-1231 (a pin without access point)
 # on an untouched flop beside new hold buffers, whose old wires closed its pins
 # in. Nets on the cells within about 2 um of a changed cell, in its row or the
-# rows above and below, are routed again too. Returns the nets.
+# rows above and below, are routed again too, and so are the nets of every
+# cell on which an earlier attempt of this stage stopped with DRT-1231 (see
+# ACCESS RETRIES). Returns the nets.
 proc unroute_changed {before extra_nets} {
   return [destroy_wires [nets_to_reroute $before $extra_nets]]
+}
+
+# ACCESS RETRIES
+# A second detailed route in the session of a failed one is not usable (run
+# 22), so a DRT-1231 ends the stage with exit code 3 after adding the stopped
+# pin's cell to 5_eco_access.txt, and the stage's make rule runs it again from
+# the routed database with that cell's nets routed again too.
+set access_file $build/5_eco_access.txt
+proc access_nets {} {
+  set nets {}
+  if {![file exists $::access_file]} {
+    return $nets
+  }
+  set file [open $::access_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: cell $name of $::access_file not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  close $file
+  puts "Nets of the cells where an earlier attempt stopped with DRT-1231: [llength $nets]"
+  return $nets
+}
+
+# The error's own result is only its code, so the router's output is kept to
+# find the pin.
+proc detailed_route_or_retry {args} {
+  # tee runs its command in a scope of its own: the words go in as a list and
+  # the results come back in globals.
+  set failed [tee -variable ::route_output [list catch [list detailed_route {*}$args] ::route_message]]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $::route_output -> pin]} {
+      set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set file [open $::access_file a]
+      puts $file $inst
+      close $file
+      puts "ECO: DRT-1231 at $pin; its cell $inst is routed again in the next attempt"
+      exit 3
+    }
+    error $::route_message
+  }
+  unset ::route_output
 }
 
 proc destroy_wires {nets} {
@@ -296,8 +352,9 @@ proc global_route_unrouted {} {
 }
 
 proc detailed_route_unrouted {drc_report} {
-  detailed_route \
+  detailed_route_or_retry \
     -output_drc $drc_report \
+    -drc_report_iter_step 1 \
     -droute_end_iter 8 \
     -verbose 1
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -326,8 +383,10 @@ if {[dict size $marker_nets] > $marker_limit} {
   # slew is repaired with that much margin. Buffers are never removed, which
   # keeps every old net.
   repair_design -slew_margin 20
+  # Setup is repaired 10 ps past zero on the estimate, since the nets routed
+  # again come back longer than it.
   if {$setup_slack < 0} {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
   }
   repair_timing -hold -hold_margin [expr {$hold_goal + 2}] -skip_buffer_removal
 
@@ -383,7 +442,7 @@ if {[dict size $marker_nets] > $marker_limit} {
   puts "Hold endpoints mended by hand: $mended of [llength $left]"
 
   legalize_changed $before
-  set touched [nets_to_reroute $before [concat [dict keys $marker_nets] $crossing_nets]]
+  set touched [nets_to_reroute $before [concat [dict keys $marker_nets] $crossing_nets [access_nets]]]
 
   # REROUTE LIMIT
   # The incremental route sees every wired net's track as free, so a large
@@ -391,8 +450,13 @@ if {[dict size $marker_nets] > $marker_limit} {
   # again (51% of its 61,499 signal nets) took the route from 527 markers to
   # 103,152 after the first iteration, and the router stopped in its fourth
   # with DRT-0206 (run 26); the slice's 4,183 of 20,993 (20%) routed clean
-  # (run 25). Above a quarter of the signal nets the routed database stands as
-  # it is, with its misses, and the level needs a new route rather than an ECO.
+  # (run 25). Routing the combine's changed cells' nets alone (2,645 of its
+  # 63,389, without their neighbours') left 23,351 markers at nine tenths of
+  # the first detailed iteration on guides from the plain route of the unwired
+  # nets, and 31,826 after it on guides from a global route of every net,
+  # against the route's 25 (run 30). Above a quarter of the signal nets the
+  # routed database stands as it is, with its misses, and the level needs a
+  # new route rather than an ECO.
   set signal_nets 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
