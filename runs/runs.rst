@@ -513,3 +513,21 @@ has a record of its own under the title "Run NN".
      - -
      - 25 markers
      - n/m
+   * - 30
+     - combine
+     - run 29's route: ECO of the changed cells' nets alone, with retries on DRT-1231 (dropped, the route stands)
+     - -98.1 (extracted)
+     - -2,705.6
+     - +1.2 (FF, extracted)
+     - -
+     - 23,351 to 31,826 markers in the ECO's first iteration
+     - n/m
+   * - 30
+     - top
+     - registered holds: tree, repair, global and detailed route (ECO not run), GDS, views, sign-off
+     - -494.3 (extracted)
+     - -61,111.6
+     - -125.7 (FF, extracted)
+     - 3,425
+     - 0 markers
+     - n/m

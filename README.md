@@ -9,14 +9,16 @@ ASAP7 at 1.125 GHz (889 ps) as a top level with its own logic and clock tree, fo
 of the slice partition (eight 128x64 register files each) and one combine partition (four
 64x64 template stores): 36 macros in all.
 
-![Placed top level](doc/images/txg_top_placed.png)
+![Routed top level](doc/images/txg_top_routed.png)
 
-The picture is the placed top of run 29, with the registered root-gate holds (die 287.28 um square), drawn by
-`flow/pnr/picture.tcl` (`make picture`) as a placement-density map over the partitions.
+The picture is the routed top of run 30 (die 287.28 um square): the top's own wires on M6
+(horizontal) and M7 (vertical) over the four slices and the combine, supply grid hidden.
+The placed top of run 29 is `doc/images/txg_top_placed.png`, a placement-density map. Both
+are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
 **The design is not signed off.** The slice is signed off (runs 25, 26 and 27, SIGNOFF PASS,
 on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
-list (run 26); the top's last routed build and sign-off run (run 18) fail. Since then synthesis keeps every register name of the RTL (run 20), every chain
+list (run 29); the top's last routed build and sign-off run (run 30) fail. Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
 0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
 up to global route (run 23). Every level was then rebuilt from the checkout on a new
@@ -40,10 +42,14 @@ stage's repairs the global route misses setup by 10.8 ps, and the combine has no
 routed in detail from this floorplan. In run 29 a new machine repeated the slice's sign-off and the combine's
 global route figure for figure. Keeping the merge's west and east picks apart in synthesis
 cleared that column but moved the overflow into the template files' rows (995 at best), so
-the merge stays flat. Flat timing across the hierarchy misses setup by
-809.9 ps and hold by 136.5 ps (run 19): the root gates' enables have about 157 ps for the
-top's logic and miss by about 450 to 500 ps. The table gives what has been measured and
-names the run (records in `runs/`).
+the merge stays flat. In run 30 the combine's ECO routed only its changed cells' nets, and
+the router restarted at 23,351 to 31,826 markers against the route's 25, so the route
+stands. The top, with the root gates' registered holds, was built from its tree to a
+detailed route with 0 router markers (its ECO stage not run); its sign-off run stopped
+with the machine, in its drc check, and gave no verdict. Flat
+timing across the hierarchy now misses setup by 494.3 ps at SS, on the broadcast to the west
+band part, and hold by 100.7 ps at FF (809.9 and 136.5 ps in run 19). The table gives what
+has been measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
 it"). From there an RTL change needs a reason from a report, a review or a failing test.
@@ -52,21 +58,21 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -809.9 ps (func SS); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -802.5 ps | 19, 29, 29, 18 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -136.5 ps (func FF), -45.2 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -136.5 ps | 19, 29, 29, 18 |
-| SLVT share, each level | <= 32% | slice 21.0%, combine 9.9%, top 10.7% | 19 |
-| Starting utilization | slice 50%, combine 52% | 50.7%, 52.4% (final: slice 54.5%, combine 64.0%) | 19 |
-| Plain channels between partitions | <= 12 um | 8.04 um | 19 |
-| Tap arrival spread | 20 ps | 17.5 ps at SS, 8.1 ps at FF on the global routes (not yet routed); 74.9 ps at SS on run 18's routed tree | 26, 19 |
-| Skew through the hierarchy | 100 ps | 198.4 ps at SS, 168.8 ps at FF (miss) | 19 |
-| Insertion delay | 595 ps | 718.3 ps at SS (miss) | 19 |
-| Hold buffers | < 8% of cell area | slice 2.78%, combine 6.55%, top 7.85% | 19 |
-| Idle power | <= 15% of full load | 2.5% (3.6 of 147.0 mW of standard-cell power) | 19 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -494.3 ps (func SS), -78.3 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -802.5 ps (run 18's route; run 30's sign-off run gave no verdict) | 30, 29, 29, 18 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -100.7 ps (func FF), -87.1 ps (func SS), -40.1 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -136.5 ps (run 18) | 30, 29, 29, 18 |
+| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.6% | 30 |
+| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.3%) | 30 |
+| Plain channels between partitions | <= 12 um | 8.04 um | 30 |
+| Tap arrival spread | 20 ps | 20.9 ps at SS, 21.3 ps at FF on the routed tree (miss; 74.9 ps at SS in run 18) | 30 |
+| Skew through the hierarchy | 100 ps | 225.1 ps at SS, 191.6 ps at FF (miss) | 30 |
+| Insertion delay | 595 ps | 718.0 ps at SS (miss) | 30 |
+| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 8.10% (miss) | 30 |
+| Idle power | <= 15% of full load | 2.5% (3.7 of 146.1 mW of standard-cell power) | 30 |
 | Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 2.21% VDD and 2.15% VSS with the new grid on run 18's route (miss; 8.0% and 13.8% before) | 15, 26, 23 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
-| Last line to first header beat | <= 24 cycles | 24, no margin | 19, every bench run |
-| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples | 19 |
-| Placed cells | about 111,000 | slice 20,564 (four copies), combine 62,197, top 62,307: 206,760 in all | 15, 26, 18 |
+| Last line to first header beat | <= 24 cycles | 24, no margin | 30, every bench run |
+| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 30 |
+| Placed cells | about 111,000 | slice 20,564 (four copies), combine 62,197, top 62,928: 207,381 in all | 15, 26, 30 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 29, 17 |
 
@@ -93,7 +99,7 @@ package `rumur`).
 | `make scan-txg_top htree-txg_top repair-txg_top` | the top's scan stitching, H-tree with its tap report, and repair of its own paths against the partitions' final views |
 | `make global-route-txg_top route-txg_top eco-txg_top final-txg_top` | the top's global and detailed routing, its ECO, its GDS with the partitions merged, netlist, SPEF, LEF and a Liberty view per corner |
 | `make handoff` | every level's views (GDS, netlist, SPEF, SDC, LEF and Liberty) in `build/handoff/LEVEL/` |
-| `make groute-txg_top`, `make picture` | the top's global-route trial, and the layout picture |
+| `make groute-txg_top`, `make picture` | the top's global-route trial, and the placed and routed layout pictures |
 | `make signoff` | every level to GDS and its sign-off run, then the project's own scripts (hours; run nothing else beside it, since a sign-off run of a level takes up to 36 GB) |
 | `make check-targets`, `make check-selftest` | the project's own target scripts and flat timing, and each of them on its bad input |
 | `make model` | the Murphi models of the credit protocol and the sum-table fold (outside CI) |
@@ -118,29 +124,23 @@ package `rumur`).
 
 ## Open items
 
-- Top timing: the partition outputs' setup paths to the root gates' enables are cut on the
-  rule that the clock controller asserts (run 25, design review N17; the east gate's new
-  `busy` term is an RTL change after freeze, reason run 23). The paths from the band
-  registers to the enables miss by up to -294.9 ps after repair and -312.9 ps at global
-  route (run 26): the band registers are clocked 416 to 453 ps after the gates, to match
-  the partitions' internal latency. Since run 29 each gate's enable is a hold register in
-  the clock controller that loads its terms' next values a cycle ahead, so the band
-  registers no longer reach the gates. The top is placed with it (run 29), but not timed:
-  the holds stand in the west part's fence, and the tree stage does not yet set them beside
-  their gates. A
-  control mutant of the new holds survives (101, `output_holding` stuck at 1 in the east
-  hold, which keeps the east gate open and shows at no port). The broadcast to the east
-  (`u_branch_west.bc_data`) misses by -397.2 ps at global route, and hold by -104.4 ps at
-  FF with the repair at its buffer limit (7.7% of cell area).
-- Top clock: the taps are 17.5 ps apart at global route (run 26), but the router drops the
-  width rule on the root's T and both legs (GRT-0273), the band parts' local gates arrive
-  up to 72 ps before their taps' registers, and the band trees share M6 and M7 with the
-  H-tree (2,802 of the 3,624 overflow on M6). Skew through the hierarchy (198.4 ps) and
-  insertion (718.3 ps) are those of run 19; the combine alone spans 112 ps inside.
-- Top layout: the new pins, grid (2.2% IR drop against 1.5% on run 18's route, not yet through the DRC deck; on run 24's die the M8 offset moved to 3.2 um after PDN-0179, and its drop is not measured)
-  and tree need a rebuild from the top's pins and a detailed route; the top's ECO stage has
-  not finished a detailed route; hold repair stops at its buffer limit (7.9%); 951 slew
-  pins at global route, mostly scan links.
+- Top timing (run 30): the root gates' enables, now hold registers in the clock controller,
+  no longer bind. Flat setup misses by 494.3 ps at SS on the broadcast to the west band part
+  (`u_branch_west.bc_data[50]`), which already missed by 652.9 ps at the top's global route.
+  Hold misses by 100.7 ps at FF flat and by 125.7 ps in the top's own extracted timing: the
+  repair stops at its buffer limit (8.10% of cell area, a miss) with the port registers
+  spread from 309.0 to 442.9 ps at FF, since the tree stage balances them to one reference
+  arrival for both corners. A control mutant of the holds survives (101, `output_holding`
+  stuck at 1 in the east hold, which keeps the east gate open and shows at no port).
+- Top clock (run 30): the taps are 12.4 ps apart at SS on placement and 20.9 ps at SS (21.3
+  at FF) on the extracted detailed route, against 20 ps. Skew through the hierarchy is
+  225.1 ps (the slices' macros from 492.9 ps, the top's registers 546.9 to 718.0 ps) and
+  insertion 718.0 ps against 595 ps.
+- Top layout (run 30): the detailed route ends at 0 router markers from 3,425 global-route
+  overflow (2,510 on M6). Its ECO stage was not run (`5_eco.odb` was a copy of the route),
+  and its sign-off run stopped with the machine in the drc check, with no verdict; the
+  `txg_top:` rows of `signoff/pending` are still run 18's. The grid's drop (2.2% against
+  1.5%) was measured on run 18's route only.
 - Combine congestion (run 28): with the template stores stacked in two pairs at the west
   edge the global route overflows 885 (1,803 in run 27, with the stores in one row), about
   40 of it at the stores and the rest in a column 60 to 110 um from the west edge, where
