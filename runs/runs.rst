@@ -531,3 +531,30 @@ has a record of its own under the title "Run NN".
      - 3,425
      - 0 markers
      - n/m
+   * - 31
+     - slice
+     - new machine, rebuilt from synthesis to its ECO, GDS and views (repeats run 30's round)
+     - +11.2 (extracted)
+     - 0.0
+     - +11.6 (FF, extracted)
+     - -
+     - 0 markers
+     - n/m
+   * - 31
+     - combine
+     - new machine, rebuilt from synthesis to its detailed route (ECO left the route standing), GDS and views
+     - -98.1 (extracted)
+     - -2,705.6
+     - +1.2 (FF, extracted)
+     - 885
+     - 25 markers
+     - n/m
+   * - 31
+     - top
+     - trial on the combine's placement view: tree, repair, global route
+     - -691.8 (global route)
+     - -91,632.5
+     - -105.1 (FF, global route)
+     - 6,166
+     - -
+     - n/m

@@ -243,7 +243,8 @@ tapcell -distance 25 \
 # gate (the east branch register toward u_slice1 and u_slice3 and the output
 # buffer), the registers that drive the tx_ pins, the logic that feeds their
 # data and local gates, and the logic between them and the pins of u_slice1,
-# u_slice3 and the combine's ob_credit. Everything else goes west. The root clock gates join neither, since the
+# u_slice3 and the combine's ob_credit, unless it also feeds the west side.
+# Everything else goes west. The root clock gates join neither, since the
 # clock tree places them at its taps. A local gate joins the side of the
 # registers that it clocks.
 if {$level eq "txg_top"} {
@@ -270,11 +271,68 @@ if {$level eq "txg_top"} {
   foreach cell $east_registers {
     dict set east [sta::sta_to_db_inst $cell] 1
   }
+  # Logic that also feeds the west side stays west, with the broadcast root.
+  # In run 31's global-route trial the inverters between the root registers'
+  # QN and both branch registers stood in the east part, so the west branch's
+  # data crossed the band twice (-691.8 ps at u_branch_west.bc_data[50]).
+  set candidates {}
   foreach cell [get_fanin -flat -only_cells -to $east_inputs] {
     if {![regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} {
-      dict set east [sta::sta_to_db_inst $cell] 1
+      set inst [sta::sta_to_db_inst $cell]
+      if {![dict exists $east $inst]} {
+        dict set candidates $inst 1
+      }
     }
   }
+  set east_pins {}
+  foreach pin $east_inputs {
+    dict set east_pins [get_full_name $pin] 1
+  }
+  # A candidate stays a candidate while every load of its outputs is an east
+  # register, an east input, a tx_ port or another candidate.
+  proc feeds_west_only_east {inst} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && ![string match tx_* [$bterm getName]]} {
+          return 0
+        }
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set other [$load getInst]
+        if {[[$other getMaster] isBlock]} {
+          if {![dict exists $::east_pins "[$other getName]/[[$load getMTerm] getName]"]} {
+            return 0
+          }
+        } elseif {![dict exists $::east $other] && ![dict exists $::candidates $other]} {
+          return 0
+        }
+      }
+    }
+    return 1
+  }
+  set shared 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $candidates] {
+      if {![feeds_west_only_east $inst]} {
+        dict unset candidates $inst
+        incr shared
+        set changed 1
+      }
+    }
+  }
+  foreach inst [dict keys $candidates] {
+    dict set east $inst 1
+  }
+  puts "Cells that also feed the west side, kept west: $shared"
 
   lassign [dict get $arrangement u_combine] combine_x band_low
   set band_high [expr {$band_low + $combine_height}]

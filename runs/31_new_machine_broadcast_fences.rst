@@ -1,0 +1,85 @@
+Run 31: a new machine, and the broadcast's inverters in the wrong band part
+==========================================================================
+
+The machine had been replaced and the build folder was empty, so run 30's top sign-off run,
+which was in its drc check, was lost with it. From commit 71e6d59 (the flow of 950ad3f),
+``make synth`` took 2 min, then ``make -k -j3 final-txg_slice final-txg_combine
+place-txg_top`` rebuilt both partitions to their final views and placed the top (09:27 to
+12:34; the slice's final views were written by 10:05).
+
+The partitions repeat run 30
+----------------------------
+
+The slice repeated run 30's ECO round: 136 hold buffers, 204 cells added, 4,183 nets
+routed again, 0 router markers, and after the slew round:
+
+.. code-block:: text
+
+   5_eco.log  Extracted after the slew round: 0 slew and 0 load violations
+   5_eco.log  Extracted, functional mode: setup WNS 11.2 TNS 0.0 at SS, hold WNS 11.6 at FF (13.5 at SS)
+
+The combine repeated run 29 line for line: 5,635 hold buffers after its tree, 885
+global-route overflow and -10.8 ps after the global-route stage's repairs, 25 router markers
+after its detailed route, and an ECO that leaves the route standing:
+
+.. code-block:: text
+
+   5_eco.log  ECO: 17231 nets to route again, over a quarter of 62073 signal nets; the routed database stands as it is
+   5_eco.log  Extracted, functional mode: setup WNS -98.1 TNS -2705.6 at SS, hold WNS 1.2 at FF (12.5 at SS)
+
+A sign-off run of the slice at two jobs, started beside the combine's detailed route, was
+stopped by the memory watchdog at 10:26 with 4.4 GB left, once the router had reached 25 GB.
+
+The top's broadcast at global route
+-----------------------------------
+
+While the combine was routed, the top's tree, repair and global-route stages were run as a
+trial on copies of the placed top and the partitions' views in a scratch folder, with the
+slice's final views and the combine's placement view. The stages stop on a placement view,
+so the trial ran copies of the scripts with that check taken out; the combine's paths were
+then left out of timing, as the stages' own notes say. The trial is a diagnosis only:
+
+.. code-block:: text
+
+   4_htree.log     tap spread at SS: 12.4 ps (gate clock pins, 206.6..219.1)
+   4_repair.log    [INFO RSZ-0032] Inserted 10346 hold buffers.
+   4_repair.log    After repair, func SS: setup WNS -77.8 TNS -413.2, hold WNS -87.9 TNS -12623.7
+   5_1_groute.log  Total          4587086       1805062           39.35%             8 /  7 / 6166
+   5_1_groute.log  Global route, func SS: setup WNS -691.8 TNS -91632.5, hold WNS -81.1 TNS -40325.1
+
+As in run 30 (-652.9 ps), the worst endpoint at global route is the west branch register
+of the line broadcast. Read on the trial's global routes at SS (``report_checks`` with
+the cells' places):
+
+.. code-block:: text
+
+   u_planner.root_data[50]/QN   SDFHx2   (68.8, 81.5)  top_west   879.9
+   wire2390/A                   BUFx12f  (142.5, 68.0)  -         1051.4   slew 607.5
+   _56814_/A                    INVx3    (221.9, 79.9)  top_east  1532.4   slew 1083.2
+   _56814_/Y                    INVx3    (221.9, 79.9)  top_east  1901.7
+   wire1572/A                   BUFx16f  (138.3, 74.5)  -         1953.4
+   u_branch_west.bc_data[50]/D  SDFHx1   (31.4, 79.1)   top_west  2167.7   slack -691.8
+
+The flops have only QN, so each branch register's D takes an inverter from the root
+register, and synthesis gives both branches one inverter. The fence rule put every
+combinational cell in the fan-in of an east register into the east band part, this
+inverter too, since it also feeds ``u_branch_east``. The west branch's data therefore runs
+from the root in the west part across the band to the east part and back, about 380 um
+through the channel south of the combine, where the wires run on M2 to M4 (the nets'
+guides: 18 M2 and 8 M3 boxes on the first leg). The east branch's path has the same first
+two legs (-533.8 ps at ``u_branch_east.bc_data[50]``), and ``bc_head_entry`` follows the
+same pattern (-534.4 ps). 559 cells of the top had this form.
+
+Fix. The fence rule in the macro stage now sends a combinational cell east only when every
+load of its outputs is an east register, an east partition input, a ``tx_`` port or another
+such cell; logic that also feeds the west side stays west, with the broadcast root. On the
+rebuilt top the rule kept 559 cells west, and the west part holds 64.2% of its area (63.9%
+before), the east part 26.4%.
+
+Not run in this run
+-------------------
+
+The top was rebuilt from its macro stage with the new rule and its stages started again;
+the figures they reach are not part of this record. No sign-off run of the combine or the
+top was made on this machine, and the slice's was stopped as above, so run 29's partition
+sign-off results and run 18's top rows in ``signoff/pending`` stand.

@@ -48,7 +48,11 @@ stands. The top, with the root gates' registered holds, was built from its tree 
 detailed route with 0 router markers (its ECO stage not run); its sign-off run stopped
 with the machine, in its drc check, and gave no verdict. Flat
 timing across the hierarchy now misses setup by 494.3 ps at SS, on the broadcast to the west
-band part, and hold by 100.7 ps at FF (809.9 and 136.5 ps in run 19). The table gives what
+band part, and hold by 100.7 ps at FF (809.9 and 136.5 ps in run 19). In run 31 a new machine
+rebuilt both partitions figure for figure, and a trial of the top's stages found why the
+broadcast misses at global route: the inverter between each root register and both branch
+registers stood in the east band part, so the west branch's data crossed the band twice.
+The fence rule now keeps logic that also feeds the west side in the west part. The table gives what
 has been measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
@@ -132,6 +136,10 @@ package `rumur`).
   spread from 309.0 to 442.9 ps at FF, since the tree stage balances them to one reference
   arrival for both corners. A control mutant of the holds survives (101, `output_holding`
   stuck at 1 in the east hold, which keeps the east gate open and shows at no port).
+- Top broadcast (run 31): the fence rule that keeps shared logic west is in the macro stage,
+  but the top has not yet been routed with it, so its effect on the broadcast's -494.3 ps
+  (flat, run 30) is not measured. The east branch still takes its 512 bits about 180 um
+  across the band, past the combine, from the root in the west part.
 - Top clock (run 30): the taps are 12.4 ps apart at SS on placement and 20.9 ps at SS (21.3
   at FF) on the extracted detailed route, against 20 ps. Skew through the hierarchy is
   225.1 ps (the slices' macros from 492.9 ps, the top's registers 546.9 to 718.0 ps) and
