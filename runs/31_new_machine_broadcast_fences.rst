@@ -76,10 +76,55 @@ such cell; logic that also feeds the west side stays west, with the broadcast ro
 rebuilt top the rule kept 559 cells west, and the west part holds 64.2% of its area (63.9%
 before), the east part 26.4%.
 
+The top with the new fence rule
+------------------------------
+
+``make global-route-txg_top`` rebuilt the top from its macro stage (placement 273 s, scan
+112 s, tree 1,272 s, repair 511 s, global route 1,052 s), against the partitions' final
+views of this run:
+
+.. code-block:: text
+
+   2_3_macros.log  Cells that also feed the west side, kept west: 559
+   4_htree.log     tap spread at SS: 13.4 ps (gate clock pins, 205.2..218.6)
+   4_htree.log     With the H-tree, func SS: setup WNS -306.7 TNS -6957.2, hold WNS -92.9 TNS -45348.0
+   4_repair.log    [INFO RSZ-0032] Inserted 10970 hold buffers.
+   4_repair.log    After repair, func SS: setup WNS -50.2 TNS -419.7, hold WNS -72.9 TNS -6228.6
+   4_repair.log    After repair, func FF: setup WNS 135.2 TNS 0.0, hold WNS -41.0 TNS -27854.3
+   4_repair.log    hold buffers: 7.8% of cell area
+   5_1_groute.log  Total          4455756       1461500           32.80%             6 /  5 / 680
+   5_1_groute.log  Global route, func SS: setup WNS -142.4 TNS -1595.5, hold WNS -82.0 TNS -26351.9
+   5_1_groute.log  Global route, func FF: setup WNS 148.2 TNS 0.0, hold WNS -106.9 TNS -69023.5
+   5_1_groute.log  tap spread at SS: 21.0 ps (gate clock pins, 113.3..134.3)
+   5_1_groute.log  clock FF: 15288 registers mean 328.3 ps (289.6..418.3), 1262 port registers 289.6..418.3, at most 90.0 ps from the mean
+
+Against run 30's global route (-652.9 ps, TNS -63,661.8 ps, 3,425 overflow) setup is
+510 ps better and TNS 40 times smaller, and the overflow fell to a fifth, as expected once the west branch's wires no longer cross
+the band twice (the congestion map itself was not read). The broadcast is off the list of setup
+misses; the worst endpoints are now the root gates' enables (``u_gate_combine`` -142.4 ps,
+``u_gate_east`` -119.3 ps, ``g_slice_gate[3]`` -74.2 ps), then the intake's divider
+(-44.7 ps) and ``scan_out[35]`` (-43.2 ps). Hold misses by 106.9 ps at FF at
+``u_line_port.line_data``, with the hold buffers at 7.8% of cell area, and the scan links
+into the branch registers break the slew limit (``u_branch_east.bc_data[451]/SI`` at
+829 ps against 320 ps), left to the ECO stage. After the tree the worst endpoint was
+``u_apb_bridge.response_rdata[16]`` (-306.7 ps against -171.8 in run 30); repair took it
+off the list, and whether the new rule lengthened that path was not read. The taps spread
+21.0 ps at SS on the global routes (22.3 in run 30).
+
+The top's detailed route was started from this global route; its figures are not part of
+this record.
+
 Not run in this run
 -------------------
 
-The top was rebuilt from its macro stage with the new rule and its stages started again;
-the figures they reach are not part of this record. No sign-off run of the combine or the
-top was made on this machine, and the slice's was stopped as above, so run 29's partition
-sign-off results and run 18's top rows in ``signoff/pending`` stand.
+The top's detailed route, ECO, final views and sign-off run. The slice's sign-off run was
+made again once the combine's route had ended, at two jobs beside the top's tree stage (1,653 s), and repeated
+run 29's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS txg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   setup_slack_ns=0.011437 hold_slack_ns=0.011536 power_mw=84.488 cell_area_um2=2723.3
+
+Run 18's top rows in ``signoff/pending`` stand, and so do run 29's combine rows until its
+sign-off run on this machine is read.

@@ -558,3 +558,12 @@ has a record of its own under the title "Run NN".
      - 6,166
      - -
      - n/m
+   * - 31
+     - top
+     - fence rule keeps shared logic west: macros to global route (detailed route started)
+     - -142.4 (global route)
+     - -1,595.5
+     - -106.9 (FF, global route)
+     - 680
+     - -
+     - n/m

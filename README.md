@@ -52,7 +52,9 @@ band part, and hold by 100.7 ps at FF (809.9 and 136.5 ps in run 19). In run 31 
 rebuilt both partitions figure for figure, and a trial of the top's stages found why the
 broadcast misses at global route: the inverter between each root register and both branch
 registers stood in the east band part, so the west branch's data crossed the band twice.
-The fence rule now keeps logic that also feeds the west side in the west part. The table gives what
+The fence rule now keeps logic that also feeds the west side in the west part. With it the
+top's global route misses setup by 142.4 ps (652.9 ps in run 30) with 680 overflow (3,425),
+and its worst endpoints are the root gates' enables again. The table gives what
 has been measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
@@ -136,10 +138,11 @@ package `rumur`).
   spread from 309.0 to 442.9 ps at FF, since the tree stage balances them to one reference
   arrival for both corners. A control mutant of the holds survives (101, `output_holding`
   stuck at 1 in the east hold, which keeps the east gate open and shows at no port).
-- Top broadcast (run 31): the fence rule that keeps shared logic west is in the macro stage,
-  but the top has not yet been routed with it, so its effect on the broadcast's -494.3 ps
-  (flat, run 30) is not measured. The east branch still takes its 512 bits about 180 um
-  across the band, past the combine, from the root in the west part.
+- Top broadcast (run 31): with the fence rule that keeps shared logic west, the top's global
+  route misses setup by 142.4 ps at the root gates' enables (`u_gate_combine`), hold by
+  106.9 ps at FF, and the scan links into the branch registers break the slew limit (829 ps);
+  the broadcast is no longer among the misses. The top has not been routed in detail or
+  signed off with the rule, so the flat figures of run 30 stand.
 - Top clock (run 30): the taps are 12.4 ps apart at SS on placement and 20.9 ps at SS (21.3
   at FF) on the extracted detailed route, against 20 ps. Skew through the hierarchy is
   225.1 ps (the slices' macros from 492.9 ps, the top's registers 546.9 to 718.0 ps) and
