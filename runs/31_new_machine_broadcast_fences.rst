@@ -126,5 +126,9 @@ run 29's figures:
    SIGNOFF PASS txg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    setup_slack_ns=0.011437 hold_slack_ns=0.011536 power_mw=84.488 cell_area_um2=2723.3
 
-Run 18's top rows in ``signoff/pending`` stand, and so do run 29's combine rows until its
-sign-off run on this machine is read.
+The combine's sign-off run, at two jobs beside the top's detailed route, was stopped by
+the memory watchdog at 15:57 with 4.4 GB left. By then lock, size, structure, design, grid,
+placement, equiv, crossings, rtl, macros, parasitics, corners, bench and power had passed,
+and lvs (6 of 7 items), electrical (7 of 13) and slack (28 of 36) were open, as in run 29;
+routing, drc, clocks, sdc, gatesim, ir, mutants and coverage did not run. Run 29's combine
+rows and run 18's top rows in ``signoff/pending`` stand.
