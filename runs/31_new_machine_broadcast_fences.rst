@@ -111,14 +111,29 @@ into the branch registers break the slew limit (``u_branch_east.bc_data[451]/SI`
 off the list, and whether the new rule lengthened that path was not read. The taps spread
 21.0 ps at SS on the global routes (22.3 in run 30).
 
-The top's detailed route was started from this global route; its figures are not part of
-this record.
+``make route-txg_top`` (eight threads, 3,656 s with the report, peak 27.3 GB) converged to
+no marker, as in run 30:
 
-Not run in this run
--------------------
+.. code-block:: text
 
-The top's detailed route, ECO, final views and sign-off run. The slice's sign-off run was
-made again once the combine's route had ended, at two jobs beside the top's tree stage (1,653 s), and repeated
+   5_route.log  router markers by iteration: 22776, 2974, 2227, 85, 13, 9, 9, 0
+   5_route.log  router markers after the last iteration: 0
+   5_route.log  tap spread at SS: 21.2 ps (gate clock pins, 129.3..150.5)
+   5_route.log  tap spread at FF: 20.9 ps (gate clock pins, 97.3..118.2)
+   5_route.log  Extracted, func SS: setup WNS -162.3 TNS -2302.5, hold WNS -96.0 TNS -34629.9
+   5_route.log  Extracted, func FF: setup WNS 150.3 TNS 0.0, hold WNS -118.9 TNS -72659.6
+   5_route.log  hold buffers: 7.8% of cell area
+
+On the extracted detailed route the top's own setup is 332 ps better than run 30's
+(-494.3 ps) and TNS 27 times smaller (-61,111.6 ps); hold is 6.8 ps better at FF (-125.7
+ps). The endpoints behind these figures were not listed by the stage and were not read.
+
+Sign-off runs, and what was not run
+-----------------------------------
+
+The top's ECO stage, its final views and GDS, flat timing across the hierarchy, the
+target scripts and the top's sign-off run were not run on this route in this run. The
+slice's sign-off run was made again once the combine's route had ended, at two jobs beside the top's tree stage (1,653 s), and repeated
 run 29's figures:
 
 .. code-block:: text

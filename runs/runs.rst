@@ -567,3 +567,12 @@ has a record of its own under the title "Run NN".
      - 680
      - -
      - n/m
+   * - 31
+     - top
+     - fence rule keeps shared logic west: detailed route
+     - -162.3 (extracted)
+     - -2,302.5
+     - -118.9 (FF, extracted)
+     - 680
+     - 0 markers
+     - n/m

@@ -54,7 +54,9 @@ broadcast misses at global route: the inverter between each root register and bo
 registers stood in the east band part, so the west branch's data crossed the band twice.
 The fence rule now keeps logic that also feeds the west side in the west part. With it the
 top's global route misses setup by 142.4 ps (652.9 ps in run 30) with 680 overflow (3,425),
-and its worst endpoints are the root gates' enables again. The table gives what
+and its worst endpoints are the root gates' enables again. Its detailed route ends with 0
+router markers, setup -162.3 ps at SS and hold -118.9 ps at FF on the extracted wires
+(-494.3 and -125.7 ps in run 30); its ECO, final views and sign-off run are still to come. The table gives what
 has been measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
@@ -141,8 +143,10 @@ package `rumur`).
 - Top broadcast (run 31): with the fence rule that keeps shared logic west, the top's global
   route misses setup by 142.4 ps at the root gates' enables (`u_gate_combine`), hold by
   106.9 ps at FF, and the scan links into the branch registers break the slew limit (829 ps);
-  the broadcast is no longer among the misses. The top has not been routed in detail or
-  signed off with the rule, so the flat figures of run 30 stand.
+  the broadcast is no longer among the misses. Routed in detail (0 markers), the top's own
+  extracted timing misses setup by 162.3 ps at SS and hold by 118.9 ps at FF, and the taps
+  spread 21.2 ps. Its ECO stage, final views, flat timing and sign-off run were not run with
+  the rule, so the flat figures and the top's sign-off rows of earlier runs stand.
 - Top clock (run 30): the taps are 12.4 ps apart at SS on placement and 20.9 ps at SS (21.3
   at FF) on the extracted detailed route, against 20 ps. Skew through the hierarchy is
   225.1 ps (the slices' macros from 492.9 ps, the top's registers 546.9 to 718.0 ps) and
