@@ -11,12 +11,12 @@ of the slice partition (eight 128x64 register files each) and one combine partit
 
 ![Routed top level](doc/images/txg_top_routed.png)
 
-The picture is the routed top of run 30 (die 287.28 um square): the top's own wires on M6
+The picture is the routed top of run 31 (die 287.28 um square): the top's own wires on M6
 (horizontal) and M7 (vertical) over the four slices and the combine, supply grid hidden.
 The placed top of run 29 is `doc/images/txg_top_placed.png`, a placement-density map. Both
 are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
-**The design is not signed off.** The slice is signed off (runs 25, 26 and 27, SIGNOFF PASS,
+**The design is not signed off.** The slice is signed off (runs 25, 26, 27, 29 and 31, SIGNOFF PASS,
 on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
 list (run 29); the top's last routed build and sign-off run (run 30) fail. Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
