@@ -101,7 +101,20 @@ $(eval $(call pnr_stage,txg_top,htree,3_scan.odb,4_htree))
 $(eval $(call pnr_stage,txg_top,top_repair,4_htree.odb,4_repair))
 $(eval $(call pnr_stage,txg_top,top_route,4_repair.odb,5_1_groute))
 $(eval $(call pnr_stage,txg_top,top_route,5_1_groute.odb,5_route))
-$(eval $(call pnr_stage,txg_top,top_eco,5_route.odb,5_eco))
+# The ECO stage ends with exit code 3 when the detailed router stops on a pin
+# without access point (DRT-1231), having named the pin's cell in
+# 5_eco_access.txt; it then runs again from the routed database with that
+# cell's nets routed again too, five attempts at most.
+$(BUILD_ROOT)/txg_top/5_eco.odb: $(BUILD_ROOT)/txg_top/5_route.odb flow/pnr/top_eco.tcl flow/pnr/access.tcl flow/pnr/settings.tcl constraints/txg_top.func.sdc
+	rm -f $(BUILD_ROOT)/txg_top/5_eco_access.txt
+	for attempt in 1 2 3 4 5; do \
+	  LEVEL=txg_top BUILD=$(BUILD_ROOT)/txg_top SDC=constraints/txg_top.func.sdc SHIFT_SDC=constraints/txg_top.shift.sdc \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD_ROOT)/txg_top/5_eco.log flow/pnr/top_eco.tcl; \
+	  status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	  cp $(BUILD_ROOT)/txg_top/5_eco.log $(BUILD_ROOT)/txg_top/5_eco_attempt$$attempt.log; \
+	done; \
+	echo "ECO: DRT-1231 in five attempts" >&2; exit 1
 $(eval $(call pnr_stage,txg_top,top_finish,5_eco.odb,6_final))
 $(BUILD_ROOT)/txg_top/5_1_groute.odb: export ROUTE_STEP := global
 $(BUILD_ROOT)/txg_top/5_route.odb: export ROUTE_STEP := detail

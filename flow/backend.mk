@@ -40,7 +40,7 @@ endef
 # 5_eco_access.txt; it then runs again from the routed database with that
 # cell's nets routed again too, five attempts at most.
 define eco_stage
-$(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/5_route.odb flow/pnr/eco.tcl flow/pnr/settings.tcl constraints/$(1).func.sdc
+$(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/5_route.odb flow/pnr/eco.tcl flow/pnr/access.tcl flow/pnr/settings.tcl constraints/$(1).func.sdc
 	rm -f $(BUILD_ROOT)/$(1)/5_eco_access.txt
 	for attempt in 1 2 3 4 5; do \
 	  LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_views.tcl
 source [file dirname [info script]]/fences.tcl
+source [file dirname [info script]]/access.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 
@@ -420,6 +421,17 @@ if {[dict size $marker_nets] > $marker_limit} {
     }
   }
   puts "Nets on the changed cells' neighbours: $neighbours"
+
+  # ACCESS RETRIES
+  # In run 32 the stage's own retry in one session read the router's error
+  # from the log before the log held it, removed the wires of the cell of the
+  # attempt before, and stopped at the same pin again. The stage now retries
+  # as the partitions' ECO does: a DRT-1231 ends it with exit code 3, and its
+  # make rule runs it again with the nets of every named cell routed again.
+  set ::access_file $build/5_eco_access.txt
+  foreach net [access_nets] {
+    dict set touched $net 1
+  }
   foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -446,37 +458,7 @@ if {[dict size $marker_nets] > $marker_limit} {
   puts "Rerouted nets whose guides cross a partition: [llength $crossing_nets]"
 
   # ROUTING AND FILL
-  # Should the router still stop with DRT-1231, its error names the pin only
-  # in the stage's log, so the pin is read there. That cell's nets lose their
-  # wires, are routed globally, and the route starts again, three times at
-  # most.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]} {
-      break
-    }
-    set log [open $build/5_eco.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$attempt == 3 || ![llength $pins]} {
-      error $message
-    }
-    set pin_name [lindex $pins end]
-    set inst [$block findInst [file dirname $pin_name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
-    }
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "Detailed route stopped at $pin_name, its cell's nets routed again"
-    global_route -allow_congestion
-  }
+  detailed_route_or_retry -output_drc $build/5_eco_drc.rpt -droute_end_iter 8 -verbose 1
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   if {[catch {check_placement -verbose} message]} {
