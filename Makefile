@@ -72,7 +72,7 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_rules,$(level))))
 # The placed abstract and timing model are written in one run. Only the Liberty
 # file is named here, since the final views own the rule for the LEF.
 define abstract_rules
-$(BUILD_ROOT)/$(1)/$(1).lib: $(BUILD_ROOT)/$(1)/3_place.odb flow/pnr/abstract.tcl flow/pnr/settings.tcl
+$(BUILD_ROOT)/$(1)/$(1).lib: $(BUILD_ROOT)/$(1)/3_place.odb flow/pnr/abstract.tcl flow/pnr/partition_lef.tcl flow/pnr/settings.tcl
 	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1).func.sdc \
 	  openroad -exit -no_init -threads $(THREADS) -log $(BUILD_ROOT)/$(1)/abstract.log flow/pnr/abstract.tcl
 

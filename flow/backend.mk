@@ -15,6 +15,7 @@ $(call pnr_stage,$(1),finish,5_eco.odb,6_final)
 $(BUILD_ROOT)/$(1)/5_1_groute.odb: export ROUTE_STEP := global
 $(BUILD_ROOT)/$(1)/5_route.odb: export ROUTE_STEP := detail
 $(foreach checkpoint,4_cts 5_1_groute 5_route 5_eco 6_final,$(BUILD_ROOT)/$(1)/$(checkpoint).odb): flow/pnr/corners.tcl
+$(BUILD_ROOT)/$(1)/6_final.odb: flow/pnr/partition_lef.tcl
 $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final.spef $(BUILD_ROOT)/$(1)/$(1).lef: $(BUILD_ROOT)/$(1)/6_final.odb ;
 
 $(call timing_view,$(1),SS,slow)

@@ -36,18 +36,9 @@ exec klayout -zz \
   -r $::env(FLOW_HOME)/util/def2stream.py >& $build/6_final_stream.log
 
 # ABSTRACT
-# The abstract blocks M1 to M5 over the whole outline, so that the top routes
-# over the partition on M6 and M7 only. The abstract carries no symmetry of
-# its own, which would leave the mirrored copies of the slice illegal at the
-# top.
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-set file [open $build/$level.lef]
-set text [read $file]
-close $file
-regsub {CLASS BLOCK ;} $text "CLASS BLOCK ;\n  SYMMETRY X Y ;" text
-set file [open $build/$level.lef w]
-puts -nonewline $file $text
-close $file
+# Written as the placed abstract is (see partition_lef.tcl).
+source [file dirname [info script]]/partition_lef.tcl
+write_partition_lef $build/$level.lef
 
 puts "=== $level final"
 puts "finish run time [expr {[clock seconds] - $start}] s"
