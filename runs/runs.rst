@@ -576,3 +576,39 @@ has a record of its own under the title "Run NN".
      - 680
      - 0 markers
      - n/m
+   * - 32
+     - top
+     - ECO stage on run 31's route: stopped by DRT-1231 three times, no database
+     - -44.8 (ECO estimate)
+     - -196.6 (estimate)
+     - -
+     - -
+     - -
+     - n/m
+   * - 32
+     - top
+     - trial: hold repair with HB delay cells, to global route
+     - -211.1 (global route)
+     - -10,442.9
+     - -23.6 (FF, global route)
+     - 747
+     - -
+     - n/m
+   * - 32
+     - top
+     - trial: HB delay cells, 40 ps setup margin, to global route
+     - -198.8 (global route)
+     - -6,072.2
+     - -78.7 (FF, global route)
+     - 740
+     - -
+     - n/m
+   * - 32
+     - top
+     - final views of run 31's detailed route, flat timing, sign-off run
+     - -162.3 (sign-off and flat)
+     - -5,128.2 (flat)
+     - -85.8 (FF, sign-off and flat)
+     - 680
+     - 0 markers
+     - 10,192.9

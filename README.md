@@ -18,7 +18,7 @@ are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
 **The design is not signed off.** The slice is signed off (runs 25, 26, 27, 29 and 31, SIGNOFF PASS,
 on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
-list (run 29); the top's last routed build and sign-off run (run 30) fail. Since then synthesis keeps every register name of the RTL (run 20), every chain
+list (run 29); the top's sign-off run of run 32, on run 31's route, fails. Since then synthesis keeps every register name of the RTL (run 20), every chain
 shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
 0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
 up to global route (run 23). Every level was then rebuilt from the checkout on a new
@@ -56,8 +56,16 @@ The fence rule now keeps logic that also feeds the west side in the west part. W
 top's global route misses setup by 142.4 ps (652.9 ps in run 30) with 680 overflow (3,425),
 and its worst endpoints are the root gates' enables again. Its detailed route ends with 0
 router markers, setup -162.3 ps at SS and hold -118.9 ps at FF on the extracted wires
-(-494.3 and -125.7 ps in run 30); its ECO, final views and sign-off run are still to come. The table gives what
-has been measured and names the run (records in `runs/`).
+(-494.3 and -125.7 ps in run 30). In run 32 the top's ECO stage stopped in its detailed
+route with a pin without access point (DRT-1231) three times, since its retry read the pin
+from a log that did not yet hold it; the stage now retries as the partitions' ECO does. The
+top's final views, flat timing and sign-off run were then made on run 31's detailed route:
+flat setup misses by 162.3 ps at SS (the root gates' enables), hold by 85.8 ps at FF (the
+line port's input registers on the ungated tree), and the top's sign-off run fails on
+slack, slew, port skew, drop (1.91% and 2.12% against 1.5%), four shorts and a slice
+abstract that differs from the one the top was built on; its routing, DRC, register match
+and mutants pass. The table gives what has been
+measured and names the run (records in `runs/`).
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
 it"). From there an RTL change needs a reason from a report, a review or a failing test.
@@ -66,21 +74,21 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -494.3 ps (func SS), -78.3 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -802.5 ps (run 18's route; run 30's sign-off run gave no verdict) | 30, 29, 29, 18 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -100.7 ps (func FF), -87.1 ps (func SS), -40.1 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -136.5 ps (run 18) | 30, 29, 29, 18 |
-| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.6% | 30 |
-| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.3%) | 30 |
-| Plain channels between partitions | <= 12 um | 8.04 um | 30 |
-| Tap arrival spread | 20 ps | 20.9 ps at SS, 21.3 ps at FF on the routed tree (miss; 74.9 ps at SS in run 18) | 30 |
-| Skew through the hierarchy | 100 ps | 225.1 ps at SS, 191.6 ps at FF (miss) | 30 |
-| Insertion delay | 595 ps | 718.0 ps at SS (miss) | 30 |
-| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 8.10% (miss) | 30 |
-| Idle power | <= 15% of full load | 2.5% (3.7 of 146.1 mW of standard-cell power) | 30 |
-| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 2.21% VDD and 2.15% VSS with the new grid on run 18's route (miss; 8.0% and 13.8% before) | 15, 26, 23 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -162.3 ps (func SS), +153.8 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -162.3 ps | 32, 29, 29, 32 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -85.8 ps (func FF), -71.7 ps (func SS), -52.7 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -85.8 ps (FF) | 32, 29, 29, 32 |
+| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.8% | 32 |
+| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.1%) | 32 |
+| Plain channels between partitions | <= 12 um | 8.04 um | 32 |
+| Tap arrival spread | 20 ps | 21.2 ps at SS, 20.9 ps at FF on the routed tree (miss) | 31 (measured in 32) |
+| Skew through the hierarchy | 100 ps | 199.6 ps at SS, 163.6 ps at FF (miss) | 32 |
+| Insertion delay | 595 ps | 645.1 ps at SS (miss) | 32 |
+| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 7.85% (the top's repair stopped at its buffer limit with hold unmet) | 32 |
+| Idle power | <= 15% of full load | 2.6% (3.7 of 140.4 mW of standard-cell power) | 32 |
+| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 1.91% VDD and 2.12% VSS (miss) | 15, 26, 32 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
-| Last line to first header beat | <= 24 cycles | 24, no margin | 30, every bench run |
-| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 30 |
-| Placed cells | about 111,000 | slice 20,564 (four copies), combine 62,197, top 62,928: 207,381 in all | 15, 26, 30 |
+| Last line to first header beat | <= 24 cycles | 24, no margin | 32, every bench run |
+| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 32 |
+| Placed cells | about 111,000 | slice 20,697 (four copies), combine 61,837, top 61,460: 206,085 in all (final databases; taps, filler and decap cells aside) | 32 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 29, 17 |
 
@@ -132,30 +140,33 @@ package `rumur`).
 
 ## Open items
 
-- Top timing (run 30): the root gates' enables, now hold registers in the clock controller,
-  no longer bind. Flat setup misses by 494.3 ps at SS on the broadcast to the west band part
-  (`u_branch_west.bc_data[50]`), which already missed by 652.9 ps at the top's global route.
-  Hold misses by 100.7 ps at FF flat and by 125.7 ps in the top's own extracted timing: the
-  repair stops at its buffer limit (8.10% of cell area, a miss) with the port registers
-  spread from 309.0 to 442.9 ps at FF, since the tree stage balances them to one reference
-  arrival for both corners. A control mutant of the holds survives (101, `output_holding`
-  stuck at 1 in the east hold, which keeps the east gate open and shows at no port).
-- Top broadcast (run 31): with the fence rule that keeps shared logic west, the top's global
-  route misses setup by 142.4 ps at the root gates' enables (`u_gate_combine`), hold by
-  106.9 ps at FF, and the scan links into the branch registers break the slew limit (829 ps);
-  the broadcast is no longer among the misses. Routed in detail (0 markers), the top's own
-  extracted timing misses setup by 162.3 ps at SS and hold by 118.9 ps at FF, and the taps
-  spread 21.2 ps. Its ECO stage, final views, flat timing and sign-off run were not run with
-  the rule, so the flat figures and the top's sign-off rows of earlier runs stand.
-- Top clock (run 30): the taps are 12.4 ps apart at SS on placement and 20.9 ps at SS (21.3
-  at FF) on the extracted detailed route, against 20 ps. Skew through the hierarchy is
-  225.1 ps (the slices' macros from 492.9 ps, the top's registers 546.9 to 718.0 ps) and
-  insertion 718.0 ps against 595 ps.
-- Top layout (run 30): the detailed route ends at 0 router markers from 3,425 global-route
-  overflow (2,510 on M6). Its ECO stage was not run (`5_eco.odb` was a copy of the route),
-  and its sign-off run stopped with the machine in the drc check, with no verdict; the
-  `txg_top:` rows of `signoff/pending` are still run 18's. The grid's drop (2.2% against
-  1.5%) was measured on run 18's route only.
+- Top timing (run 32, on run 31's route): setup misses by 162.3 ps at SS at the root
+  gates' enables (`u_gate_east`, `u_gate_combine`): their hold registers are clocked on the
+  ungated branch about 500 ps after the gates, each behind an or-gate that drives a 300 um
+  wire, and the holds' own next-state paths miss by 45.5 ps too. Hold misses by 85.8 ps at
+  FF, worst at the line port's input registers, whose ungated tree is clocked about 110 ps
+  after the register the port budgets count from; the hold repair stops at the resizer's
+  buffer limit (7.85% of cell area). A trial with the kit's HB delay cells allowed in the
+  hold repair closed hold at the repair stage but took 10.5% of cell area and lost 69 ps of
+  setup at global route (run 32). A control mutant of the holds survives (101,
+  `output_holding` stuck at 1 in the east hold).
+- Top ECO (run 32): its detailed route stopped three times with DRT-1231 in
+  `u_header_stage.g_entry[1]`; the stage now ends with exit code 3 and make runs it again
+  with the named cells' nets routed again, not yet run on a route. The final views of run
+  32 are those of the detailed route (`5_eco.odb` a copy of `5_route.odb`), with 346 slew
+  pins and one capacitance pin over at SS.
+- Top clock (run 32): the taps are 21.2 ps apart at SS and 20.9 ps at FF on the routed tree,
+  against 20 ps; they moved between 18.9 and 27.5 ps over three global routes of the same
+  tree. Skew through the hierarchy is 199.6 ps at SS (the slices' macros from 445.5 ps,
+  `tx_tvalid` at 645.1 ps) and insertion 645.1 ps against 595 ps; the port registers spread
+  73.8 ps at SS and 91.6 ps at FF against 44.45 ps.
+- Top layout (run 32): the top was floorplanned on the slice's placement abstract, whose
+  obstructions end 1 um short of the final abstract's, so sign-off's macros check fails.
+  Sign-off's LVS finds four shorts, each among top nets that end at partition scan pins
+  (one of them into `u_slice1`); where the shapes meet was not read. Both abstracts of a
+  partition now obstruct M1 to M5 and the threshold-voltage layers over its whole outline,
+  as the combine's already did; the top takes that up when it is rebuilt from its
+  floorplan. Drop is 1.91% on VDD and 2.12% on VSS against 1.5%.
 - Combine congestion (run 28): with the template stores stacked in two pairs at the west
   edge the global route overflows 885 (1,803 in run 27, with the stores in one row), about
   40 of it at the stores and the rest in a column 60 to 110 um from the west edge, where
