@@ -214,3 +214,20 @@ outline, as the combine's abstracts already did (its occupied area reaches every
 On the slice's final database the new abstract differs from the old one only in those
 rectangles (0 0 139.536 69.12). The procedure fails on an abstract without an OBS
 section. The top must be rebuilt from its floorplan to take it up.
+
+The combine's sign-off run
+--------------------------
+
+``signoff run -j 2 signoff/txg_combine.toml``, beside the top's sign-off run and the
+target scripts (about 90 minutes), on run 31's combine, which repeats run 29's:
+
+.. code-block:: text
+
+   SIGNOFF OPEN txg_combine (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical, record;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   setup_slack_ns=-0.098146 hold_slack_ns=-0.01324 power_mw=60.04 cell_area_um2=10462 wire_length_um=7.1589e+05
+
+Every failure is on the pending list with run 29's figure (25 router markers, 2 M4.S.1
+markers, 2 shorts, setup -98.1 ps, hold -13.2 ps at SS, 306 slew pins at SS, clock slew
+88.3 ps at TT), so the combine's rows stand as they are. The top's levels check read the
+combine's earlier, stopped run and stays open.
