@@ -612,3 +612,12 @@ has a record of its own under the title "Run NN".
      - 680
      - 0 markers
      - 10,192.9
+   * - 33
+     - top
+     - full-outline partition abstracts: floorplan to global route
+     - -96.5 (global route)
+     - -24,151.2
+     - -69.1 (FF, global route)
+     - 741
+     - -
+     - n/m
