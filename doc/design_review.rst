@@ -161,8 +161,9 @@ These are not faults, but they decide correctness and are now written down.
        counts.
      - Specification, Sum table and completion
      - small_mss
-   * - At MSS 1,448 the ring sustains full rate only up to about 490 cycles of return
-       latency, so the testbench's fabric model stays well below that.
+   * - The ring sustains full rate only up to a return latency that falls as the MSS grows
+       (470 − mss / 64 cycles, 447 at MSS 1,448), so the testbench's fabric model stays
+       below that.
      - Specification, Throughput, and Interface, Rate and latency
      - workload
 

@@ -249,7 +249,11 @@ A descriptor is taken at an edge at which ``desc_valid`` and ``desc_ready`` are 
   checksum of that job's last segment is taken, the event that ``SEG_COUNT`` counts.
 
 The slot and template conditions apply to every descriptor, discard jobs included, because
-``desc_ready`` cannot see the descriptor. The requester may withdraw a descriptor that has
+``desc_ready`` cannot see the descriptor. A descriptor that waits only for its slot is
+taken at the ninth edge after the edge at which the slot's last line is sampled at
+``rd_``, for header, payload and discard lines alike. One that waits only for a template is
+taken no later than the edge at which the first beat of that template's job's last frame
+is on ``tx_``. The requester may withdraw a descriptor that has
 not been taken.
 
 
@@ -378,15 +382,24 @@ frame cut off by a core reset would otherwise join the first frame after the res
 Rate and latency
 ----------------
 
-* Stream rate: with ``tx_tready`` held high, lines returned as soon as credits allow with a
-  fabric return latency well below 490 cycles, and MSS of at least 1,024 bytes at the
-  default 32 sum-table entries, ``tx_tvalid`` is high in at least 99 of every 100 cycles of
-  the steady state. Each halving of the entries doubles the MSS floor. The rule needs jobs
-  that give at least 18 beats each on ``tx_``, because takes are 18 cycles apart
-  (Acceptance).
-* Latency: when every earlier segment has left and ``tx_tready`` is high, a segment's first
-  beat is on ``tx_`` no later than 24 cycles after the edge at which its last line is
-  sampled at ``rd_``. This holds also when that line is the job's header line.
+* Stream rate: with ``tx_tready`` held high and descriptors offered back to back,
+  ``tx_tvalid`` is high in at least 99 of any 100 consecutive cycles, from 5,000 cycles
+  after the first take until the first beat of the last job, when all of these hold:
+
+  * the MSS is at least 32,768 / ``SUM_ENTRIES`` bytes (1,024 at the default 32 entries);
+  * each line is sampled at ``rd_`` at most 470 − mss / 64 cycles after the edge of its
+    credit (326 at MSS 9,216, 447 at MSS 1,448);
+  * each job gives at least 18 beats on ``tx_``, because takes are 18 cycles apart
+    (Acceptance), and at least one beat more than it has lines, because the walker spends
+    one cycle between jobs;
+  * each job gives at least h × (L + 10) / 4 beats, where h is its header lines and L the
+    return latency in cycles, because at most four header lines are credited and not yet
+    written.
+
+* Latency: when the last beat of every earlier frame has been taken at ``tx_`` at or before
+  the edge at which a segment's last line is sampled at ``rd_``, and ``tx_tready`` is high
+  from that edge on, the segment's first beat is on ``tx_`` no later than 24 cycles after
+  that edge. This holds also when that line is the job's header line.
 
 
 Registers
@@ -459,6 +472,9 @@ Fields:
   jobs and lines dropped while the core is in reset are not counted.
 * ``SEG_COUNT`` counts a segment when its checksum is taken, a few cycles before its first
   beat reaches ``tx_``. It equals the frames sent once ``STATUS.idle`` is 1.
+* A counter, ``ERROR`` bit or ``STATUS`` field follows the port event that changes it (a
+  take at ``desc_``, a line at ``rd_``, or the beat at ``tx_`` that last uses a ring line)
+  within 24 cycles, and ``STATUS.idle`` rises within 64 cycles of the last activity.
 * Unused bits read as 0, and writes to them are ignored.
 
 Access rules:
@@ -487,7 +503,8 @@ Access rules:
 Resets
 ------
 
-Both clocks must run while their reset is low. Both resets are asserted at power-up, the
+Both clocks must run while their reset is low. ``pclk`` may stop between APB transfers.
+Both resets are asserted at power-up, the
 core reset before any traffic and the APB reset before any access. ``scan_en`` is 0 in
 ``func``. No port accepts a transfer while the logic behind it is in reset.
 

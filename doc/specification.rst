@@ -695,9 +695,11 @@ merge must keep one beat a cycle across segment and job boundaries.
 Full rate also needs enough lines in flight to cover the fabric's return latency. A line is
 busy from its credit until its last read, so at 0.94 lines a cycle the 512-line ring allows
 512 / 0.94 = 543 cycles per line. The engine holds a line for about 20 cycles of pipeline
-and up to one segment (24 beats) of waiting, and the free and the next credit take a few
-cycles more. That leaves about 490 cycles of return latency, and the testbench's fabric
-model stays well below it.
+and, for a payload line, until its segment's last line has arrived and it is read, up to
+one segment of waiting (mss / 64 cycles). The free and the next credit take a few cycles
+more. The return latency that the ring covers therefore falls as the MSS grows, to about
+489 − mss / 64 cycles at a fixed latency (466 at MSS 1,448, 345 at MSS 9,216), and the
+interface gives 470 − mss / 64 as the bound (Interface, Rate and latency).
 
 The sum-table window limits the lines in flight as well. The walker credits only lines
 whose segment lies within ``SUM_ENTRIES`` open segments, about ``SUM_ENTRIES`` × mss / 64
@@ -710,6 +712,14 @@ Intake also sets a limit. It takes at most one job per divider run (Interface,
 Descriptors, Acceptance), so a run of jobs that each give fewer beats on ``tx_`` than that
 spacing in cycles cannot hold one beat a cycle. The sustained workload uses jobs far
 longer than this.
+
+The walker sets two more. It spends one idle cycle between jobs, so a job of n lines takes
+n + 1 cycles to credit, and a job must give at least one beat more than it has lines. It
+also credits a header line only while fewer than four header lines are credited and not
+yet written (Credits and the ring), and a header line stays in that count for its return
+latency L and about 8 cycles more. With h header lines and B beats per job the stream is
+then limited to 4 × B / (h × (L + 8)) beats a cycle. Jobs of two MSS-1,024 segments (34
+beats, one header line) reach only 65% at L = 200.
 
 
 Clocks, resets and clock gating
