@@ -72,7 +72,8 @@
       "+test=short_jobs",
       "+test=idle_busy",
       "+test=wrap",
-      "+test=cases"
+      "+test=cases",
+      "+test=held_reset"
     ]
   },
   "spec": "doc/specification.rst",

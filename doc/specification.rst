@@ -759,7 +759,9 @@ is sampled high. The top runs from H+4 and the partitions from H+5.
   only.
 * The clk side of the APB handshake is on the ungated branch and is reset with the top.
   While it is in reset it answers every request at once with ``apb_slverr`` and read data
-  0, and touches no register.
+  0, and touches no register. The response is loaded only at the edge at which the
+  acknowledge rises, so an access whose acknowledge is already high when the reset
+  arrives completes with its normal result.
 * An APB reset resets only the pclk side. Traffic and configuration are untouched.
   ``apb_ready`` is the ready register ANDed with the ``presetn`` pin, so no transfer
   completes in the two cycles before the synchroniser asserts the reset. That
@@ -881,7 +883,7 @@ replace about 10,000 multiplexer cells, and 27 ICGs with the root gates:
      - the entry under the write pointer, unless the buffer is full
    * - transmit register
      - 1
-     - no stall (``tx_tvalid`` high and ``tx_tready`` low)
+     - no stall (``tx_tvalid`` high and ``tx_tready`` low), or the east band's reset
    * - header staging entries
      - 4
      - the entry under the write pointer, unless the buffer is full
@@ -891,7 +893,10 @@ replace about 10,000 multiplexer cells, and 27 ICGs with the root gates:
 
 A buffer entry under the write pointer is loaded every cycle and only the pointer waits
 for a valid beat or line, which keeps the valid off the gate's enable path. The combine
-gates its wide registers the same way.
+gates its wide registers the same way. A register with a synchronous reset behind a local
+gate needs the reset among the gate's enable terms. The transmit register is the only
+one, and its reset term lets ``tx_tlast`` and ``tx_tkeep`` clear at F+4 with ``tx_tvalid``
+while a beat is stalled.
 
 Scan
 ----

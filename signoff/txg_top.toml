@@ -137,7 +137,7 @@ reason = "the four-phase APB request and acknowledge, each into a two-flop synch
 [[crossing]]
 scheme = "qualified"
 from = ["*request_write$*", "*request_addr*", "*request_wdata*", "*request_strb*", "*response_rdata*", "*response_error$*"]
-reason = "address, data and response are held from before the request rises until the acknowledge falls, and are taken only once the synchronised request or acknowledge selects them"
+reason = "the address and data are loaded at the pclk edge at which the request rises, and the response at the clk edge at which the acknowledge rises; each holds until the acknowledge falls, also through a reset of either domain, and is taken only once the synchronised request or acknowledge selects it"
 
 [[crossing]]
 scheme = "reset"

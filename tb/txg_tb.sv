@@ -187,6 +187,11 @@ module txg_tb;
     end
   end
 
+  // STREAM RULES
+  always @(posedge clk) begin
+    if (powered && tx_tvalid === 1'b0 && tx_tlast !== 1'b0) fail("tx_tlast high while tx_tvalid is low");
+  end
+
   // WATCHDOG
   always @(posedge clk) begin
     if (quiet() || mac_mode == MAC_STALL || !rst_n) last_progress = cycle;
@@ -989,6 +994,97 @@ module txg_tb;
     check_registers(error_bits, 0, "cases");
   endtask
 
+  // TEST: HELD RESET
+  // Core resets that meet a handshake held open: a last beat that the MAC is stalling, and an
+  // APB read whose acknowledge is high in the core.
+  task automatic test_stall_reset();
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    int j;
+    latency_min = 2;
+    latency_max = 6;
+    mac_mode = MAC_STALL;
+    j = new_job(1, 64, 0, 40);
+    submit(j);
+    while (tx_tvalid !== 1'b1 && !failed) @(posedge clk);
+    cycles(4);
+    if (tx_tvalid !== 1'b1 || tx_tlast !== 1'b1 || fabric_pending != 0)
+      fail($sformatf("one-beat frame not held on tx_ before the reset (tx_tvalid %b, tx_tlast %b, %0d lines in flight)",
+                     tx_tvalid, tx_tlast, fabric_pending));
+
+    // edge 0 is the first that samples rst_n low, and the port registers reset at edge 4
+    assert_core_reset();
+    for (int n = 0; n < 12 && !failed; n++) begin
+      @(posedge clk);
+      #(period_ns / 4);
+      if (n == RESET_GRACE - 2 && tx_tvalid !== 1'b1) fail("tx_tvalid fell before the fifth edge of the core reset");
+      if (n >= RESET_GRACE - 1 && (tx_tvalid !== 1'b0 || tx_tlast !== 1'b0))
+        fail($sformatf("edge %0d of the core reset with tx_tready low: tx_tvalid %b, tx_tlast %b", n, tx_tvalid, tx_tlast));
+    end
+    desc_queue.delete();
+    release_core_reset();
+    u_apb.access(0, ADDR_JOB_COUNT, 0, 0, 1, value, error, abandoned);
+    if (value != 0)
+      fail($sformatf("JOB_COUNT read in the first cycle after the stall reset gave %h, slverr %0d", value, error));
+    cycles(4);
+    mac_mode = MAC_READY;
+
+    // The MAC never took the held beat, so no frame was open for it to discard.
+    submit(new_job(3000, 1448, 1));
+    wait_quiet(5000, "after the stall reset");
+    if (discarded_frames != 0) fail($sformatf("%0d frames discarded at the stall reset", discarded_frames));
+    check_registers(0, 0, "stall reset");
+  endtask
+
+  // The bridge raises the acknowledge within 3.6 ns of the pclk edge that starts the read, and the
+  // pclk side takes the response three pclk edges after that edge. rst_n falls a quarter clk period
+  // after the first clk edge past the next pclk edge, so the bridge's reset edge comes 14.4 to 15.3 ns
+  // after the start at any phase of the two clocks.
+  task automatic test_acknowledge_reset();
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    bit read_done;
+    longint start_edge;
+    longint reset_edge;
+    mac_mode = MAC_READY;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    read_done = 0;
+    fork
+      begin
+        u_apb.access(0, ADDR_ID, 0, 0, 1, value, error, abandoned);
+        read_done = 1;
+      end
+      begin
+        @(posedge pclk);
+        start_edge = cycle;
+        @(posedge pclk);
+        assert_core_reset();
+        repeat (RESET_GRACE) @(posedge clk);
+        reset_edge = cycle;
+        if (read_done || apb_ready) fail("the ID read completed before the core reset reached the bridge");
+      end
+    join
+    $display("acknowledge reset: start at edge %0d, core reset at edge %0d, ID read gave %h, slverr %0d", start_edge,
+             reset_edge, value, error);
+    if (reset_edge - start_edge < 8) fail("the core reset reached the bridge within 8 clk edges of the read's start");
+
+    // The acknowledge was already high, so the read keeps its normal result.
+    if (error || value != ID_VALUE)
+      fail($sformatf("ID read under a held acknowledge at a core reset gave %h, slverr %0d", value, error));
+
+    cycles(12);
+    release_core_reset();
+    u_apb.access(0, ADDR_ID, 0, 0, 1, value, error, abandoned);
+    if (error ? value != 0 : value != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the acknowledge reset gave %h, slverr %0d", value, error));
+    submit(new_job(5000, 1024, 0));
+    wait_quiet(5000, "after the acknowledge reset");
+    check_registers(0, 0, "acknowledge reset");
+  endtask
+
   // RUN
   task automatic run_test();
     power_on();
@@ -1004,6 +1100,10 @@ module txg_tb;
       "idle_busy": test_idle_busy();
       "wrap": test_wrap();
       "cases": test_cases();
+      "held_reset": begin
+        test_stall_reset();
+        test_acknowledge_reset();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     cycles(20);

@@ -37,18 +37,29 @@ module txg_apb_bridge (
 
   // RESPONSE
   // While the core is in reset every request is answered at once with an error and no
-  // register is touched.
+  // register is touched. The response is loaded only at the edge at which the acknowledge
+  // rises and holds until it falls, also when the reset starts under a held acknowledge,
+  // because the pclk side takes it without a synchroniser.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       acknowledge <= request_synced;
-      response_rdata <= 32'd0;
-      response_error <= 1'b1;
+      if (!acknowledge) begin
+        response_rdata <= 32'd0;
+        response_error <= 1'b1;
+      end
     end else if (access) begin
       acknowledge <= 1'b1;
       response_rdata <= access_rdata;
       response_error <= access_error;
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // The response never changes while the acknowledge stays high.
+  always_ff @(posedge clk) begin
+    if (acknowledge && $past(acknowledge)) begin
+      assert ($stable(response_rdata) && $stable(response_error));
     end
   end
 

@@ -113,12 +113,13 @@ module txg_output_stage (
 
   // TRANSMIT REGISTER
   // An empty buffer lets the combine's beat straight into the transmit register. The
-  // register's gate closes while the MAC holds it.
+  // register's gate closes while the MAC holds it, and opens during reset so that tx_tlast
+  // and tx_tkeep clear at the same edge as tx_tvalid.
   logic transmit_clk;
 
   txg_clock_gate u_transmit_gate (
     .clk         (east_clk),
-    .enable      (!stall),
+    .enable      (!stall || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (transmit_clk)
   );
