@@ -332,7 +332,57 @@ if {$level eq "txg_top"} {
   foreach inst [dict keys $candidates] {
     dict set east $inst 1
   }
-  puts "Cells that also feed the west side, kept west: $shared"
+
+  # A cell that also feeds the west side still goes east when every input
+  # comes from an east cell or from a partition pin nearer the east part.
+  # In run 34 the buffer on the combine's ob_valid, which leaves at the
+  # combine's east edge, stood west for the idle status, and the stream's
+  # valid crossed the band and back to tx_tvalid (-244.9 ps after repair).
+  lassign [dict get $arrangement u_combine] combine_x
+  set middle [expr {round(($combine_x + $combine_width / 2.0) * $dbu)}]
+  proc driven_from_east {inst} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        return 0
+      }
+      foreach source [$net getITerms] {
+        if {![$source isOutputSignal]} {
+          continue
+        }
+        set other [$source getInst]
+        if {[[$other getMaster] isBlock]} {
+          lassign [$source getAvgXY] found x
+          if {!$found || $x < $::middle} {
+            return 0
+          }
+        } elseif {![dict exists $::east $other]} {
+          return 0
+        }
+      }
+    }
+    return 1
+  }
+  set turned 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach cell [get_fanin -flat -only_cells -to $east_inputs] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $east $inst] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[driven_from_east $inst]} {
+        dict set east $inst 1
+        incr turned
+        set changed 1
+      }
+    }
+  }
+  puts "Cells that also feed the west side, kept west: [expr {$shared - $turned}], driven from the east and placed east: $turned"
 
   lassign [dict get $arrangement u_combine] combine_x band_low
   set band_high [expr {$band_low + $combine_height}]
