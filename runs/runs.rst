@@ -621,3 +621,39 @@ has a record of its own under the title "Run NN".
      - 741
      - -
      - n/m
+   * - 34
+     - slice
+     - reset mends, new machine: rebuilt to final views (repeats run 33)
+     - +11.2 (extracted)
+     - 0.0
+     - +11.6 (FF, extracted)
+     - -
+     - 0 markers
+     - n/m
+   * - 34
+     - combine
+     - reset mends, new machine: rebuilt to final views (repeats run 29)
+     - -98.1 (extracted)
+     - -2,756.2
+     - -7.7 (FF, extracted)
+     - -
+     - 25 markers
+     - n/m
+   * - 34
+     - top
+     - reset mends: floorplan to global route (output stage piled up, detailed route stopped)
+     - -472.7 (global route)
+     - -27,736.3
+     - -37.9 (FF, global route)
+     - 126,937
+     - -
+     - n/m
+   * - 34
+     - top
+     - shared cells driven from the east placed east: floorplan to global route (detailed route stopped)
+     - -404.1 (global route)
+     - -2,140.8
+     - -203.9 (FF, global route)
+     - 907
+     - -
+     - n/m

@@ -16,56 +16,15 @@ The picture is the routed top of run 31 (die 287.28 um square): the top's own wi
 The placed top of run 29 is `doc/images/txg_top_placed.png`, a placement-density map. Both
 are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
-**The design is not signed off.** The slice is signed off (runs 25, 26, 27, 29 and 31, SIGNOFF PASS,
-on the netlist that keeps the RTL's register names; run 15 before it). The combine is routed to GDS and its sign-off run is open, every miss on the pending
-list (run 29); the top's sign-off run of run 32, on run 31's route, fails. Since then synthesis keeps every register name of the RTL (run 20), every chain
-shifts through the top's ports (run 21), the slice has been rebuilt from the new netlist to
-0 router markers (run 22), and the top's tree, grid, pins and ECO stage have been reworked
-up to global route (run 23). Every level was then rebuilt from the checkout on a new
-machine (run 24): the slice repeated run 22 exactly, the top's grid needed a new M8 offset
-for its new die and the top was placed, and the combine reached global route (setup -30.3
-ps, 1,814 overflow). In run 25 the partition outputs among the root gates' terms lost their
-setup paths to the gates' enables, on a rule that the clock controller asserts in every
-bench run (the east gate now also holds on the combine's `busy`), and the slice's ECO ends
-with a slew round that leaves it with 0 slew pins and 0 router markers. In run 26 the
-combine's ECO, which would have routed half its nets again, stopped in the router, and the
-ECO stage now leaves such a route standing: the combine's final views are those of its
-detailed route (527 markers). The top's tree no longer puts a bar end across the east band
-part's edge, and the top reaches global route with its taps 17.5 ps apart at SS (8.1 ps at
-FF); its root gates' enables still miss from the band registers. In run 27 the combine's tree
-balances its gated branches (5,946 hold buffers, 65.8 ps of skew) without changing its
-global-route overflow (1,803, at the template stores' pin channels), and the four-state run
-compiles again. In run 28 the two pairs of template stores stand one above the other at the
-west edge with a corridor between them, which halves the combine's global-route overflow
-(885); what is left lies where the slices' read data meets, east of the stores. After the
-stage's repairs the global route misses setup by 10.8 ps, and the combine has not yet been
-routed in detail from this floorplan. In run 29 a new machine repeated the slice's sign-off and the combine's
-global route figure for figure. Keeping the merge's west and east picks apart in synthesis
-cleared that column but moved the overflow into the template files' rows (995 at best), so
-the merge stays flat. In run 30 the combine's ECO routed only its changed cells' nets, and
-the router restarted at 23,351 to 31,826 markers against the route's 25, so the route
-stands. The top, with the root gates' registered holds, was built from its tree to a
-detailed route with 0 router markers (its ECO stage not run); its sign-off run stopped
-with the machine, in its drc check, and gave no verdict. Flat
-timing across the hierarchy now misses setup by 494.3 ps at SS, on the broadcast to the west
-band part, and hold by 100.7 ps at FF (809.9 and 136.5 ps in run 19). In run 31 a new machine
-rebuilt both partitions figure for figure, and a trial of the top's stages found why the
-broadcast misses at global route: the inverter between each root register and both branch
-registers stood in the east band part, so the west branch's data crossed the band twice.
-The fence rule now keeps logic that also feeds the west side in the west part. With it the
-top's global route misses setup by 142.4 ps (652.9 ps in run 30) with 680 overflow (3,425),
-and its worst endpoints are the root gates' enables again. Its detailed route ends with 0
-router markers, setup -162.3 ps at SS and hold -118.9 ps at FF on the extracted wires
-(-494.3 and -125.7 ps in run 30). In run 32 the top's ECO stage stopped in its detailed
-route with a pin without access point (DRT-1231) three times, since its retry read the pin
-from a log that did not yet hold it; the stage now retries as the partitions' ECO does. The
-top's final views, flat timing and sign-off run were then made on run 31's detailed route:
-flat setup misses by 162.3 ps at SS (the root gates' enables), hold by 85.8 ps at FF (the
-line port's input registers on the ungated tree), and the top's sign-off run fails on
-slack, slew, port skew, drop (1.91% and 2.12% against 1.5%), four shorts and a slice
-abstract that differs from the one the top was built on; its routing, DRC, register match
-and mutants pass. The table gives what has been
-measured and names the run (records in `runs/`).
+**The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31) and
+was rebuilt figure for figure in run 34. The combine is routed to GDS with 25 router
+markers; its sign-off run ends SIGNOFF OPEN, every miss on the pending list (run 29). The
+top's last sign-off run (run 32) failed, on a layout made before the RTL's reset mends of
+run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response held under
+its acknowledge). Run 34 rebuilt both partitions from that RTL figure for figure and took
+the top to global route twice; neither was routed in detail (see Open items), so no
+routed top holds the mends yet. The figures below name the run that made them; those of
+run 32 are of the layout before the mends. The run records in `runs/` give the history.
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
 it"). From there an RTL change needs a reason from a report, a review or a failing test.
@@ -140,6 +99,14 @@ package `rumur`).
 
 ## Open items
 
+- Top (run 34): the top has not been routed since the reset mends. Its first placement
+  piled the output stage into two spots of the east band part and its global route
+  overflowed 126,937. The buffer on the combine's `ob_valid` had been kept west by the
+  fence rule, since it also feeds the idle status, and `tx_tvalid` missed setup by 244.9
+  ps after repair. With shared cells driven only from the east now placed east, the
+  global route has 907 overflow but misses setup by 404.1 ps (the band crossing moved onto
+  a BUFx3 with nine loads, into the STATUS read) and hold by 203.9 ps at FF (`tx_tvalid`'s
+  clock 177 ps after every other register). Both must be mended before the detailed route.
 - Top timing (run 32, on run 31's route): setup misses by 162.3 ps at SS at the root
   gates' enables (`u_gate_east`, `u_gate_combine`): their hold registers are clocked on the
   ungated branch about 500 ps after the gates, each behind an or-gate that drives a 300 um
