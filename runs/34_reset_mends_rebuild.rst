@@ -114,10 +114,42 @@ database again in a separate session with the stage's own settings:
   loads; the long-wire repair ran only on placement estimates, where the wire met its slew
   limit.
 
+Long clock leaves
+-----------------
+
+The clock net to ``tx_tvalid`` (``net2793``) runs from ``max_length2794``, a BUFx16f at
+x 67.7 um in the west part, straight to the register at x 217.0 um. It reaches a register
+clock pin, so the global router keeps it on the signal layers (guides on M2 62, M3 49, M4
+36, M5 31, M6 17, M7 3), and with M1 to M5 blocked over the combine it went round it. The
+repair stage now gives the registers of a clock leaf more than 60 um from its driver a
+buffer beside them, so that the crossing is a tree net on M6 and M7; in this netlist that
+is ``tx_tvalid`` alone. Repair is unchanged (setup -75.0 ps, hold -33.8 ps at FF) and the
+global route from it gives:
+
+.. code-block:: text
+
+   4_repair.log    Long clock leaf net2793: tx_tvalid$_SDFF_PN0_ gets htree_leaf_buffer_1
+   5_1_groute.log  Total  4380266  1467261  33.50%  4 / 5 / 751
+   5_1_groute.log  Global route, func SS: setup WNS -266.1 TNS -1103.6, hold WNS -21.8 TNS -2178.0
+   5_1_groute.log  Global route, func FF: setup WNS 3.0 TNS 0.0, hold WNS -36.7 TNS -21274.6
+   5_1_groute.log  tap spread at SS: 18.1 ps (gate clock pins, 112.0..130.2)
+   5_1_groute.log  clock SS: 15288 registers mean 528.3 ps (485.2..618.0), 1262 port registers 497.6..618.0
+   5_1_groute.log  u_slice3/rst_n (txg_slice)  1250.2 1516.3 -266.1 (VIOLATED)
+   5_1_groute.log  u_apb_bridge.response_rdata[16]$_SDFFCE_PP0P_/D  1316.9 1524.6 -207.7 (VIOLATED)
+   5_1_groute.log  u_gate_combine.u_icg/ENA  933.6 1005.1 -71.5 (VIOLATED)
+
+Hold at FF is now the best of any top global route (-36.7 ps; -69.1 in run 33, -106.9 in
+run 31) and the latest register is 618.0 ps (752.4). Setup still misses on two long
+wires, the reset into ``u_slice3`` and the ``ob_valid`` crossing into the STATUS read,
+ahead of the root gates' enables (-71.5 ps) that run 32 left open. Neither long wire was
+read further; the ECO stage splits long wires on the routed database, and whether that
+closes them was not tried. The detailed route was not started.
+
 What was left
 -------------
 
-The top was not routed in detail, so the mends are not yet in a routed top, and its
+The top was not routed in detail from any of the three global routes, so the mends are
+not yet in a routed top, and its
 final views, flat timing and sign-off run of run 32 stand for a layout before them. The
 sign-off runs of the slice in this run were stopped three times by the memory guard while
 the combine routed and the top's global route was read again (lock to crossings passed
@@ -125,4 +157,7 @@ each time); the combine's was stopped when make, after the fence change, began t
 the combine from its macro stage (its checkpoints from macros to placement were put back
 from the linked copies, with their contents unchanged, since the change touches only the
 top). The slice and combine sign-off runs were then started again, one after the other,
-with the partitions' macro checkpoints held back.
+with the partitions' macro checkpoints held back, and stopped again by the guard while
+CI and a global route ran beside them. Before that, a slice sign-off target run without
+``-o`` had rebuilt the slice from its macro stage after the fence change; its netlist and
+LEF are identical to the first build's and its ECO gives the same figures.

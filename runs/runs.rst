@@ -657,3 +657,12 @@ has a record of its own under the title "Run NN".
      - 907
      - -
      - n/m
+   * - 34
+     - top
+     - long clock leaves buffered at repair: repair to global route
+     - -266.1 (global route)
+     - -1,103.6
+     - -36.7 (FF, global route)
+     - 751
+     - -
+     - n/m

@@ -229,6 +229,58 @@ if {[catch {repair_timing -hold -hold_margin 10 -skip_buffer_removal} message]} 
 }
 hold_scan_enable
 
+# LONG CLOCK LEAVES
+# The global router keeps a tree's leaf nets, those that reach register clock
+# pins, on the signal layers, so a leaf that crosses the combine goes round it
+# on M2 to M5. In run 34 tx_tvalid, the ungated tree's register in the east
+# part, was clocked 177 ps after every other register that way. The registers
+# of a leaf more than 60 um from its driver get a buffer beside them, so that
+# the crossing is a tree net on M6 and M7.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set leaf_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || [[$sink getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 60 * [$block getDbUnitsPerMicron]} {
+      lappend far $sink
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set index [incr leaf_count]
+  lassign [[[lindex $far 0] getInst] getLocation] x y
+  set feed [odb::dbNet_create $block htree_leaf_$index]
+  $feed setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master htree_leaf_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $feed
+    puts "Long clock leaf [$net getName]: [[$sink getInst] getName] gets htree_leaf_buffer_$index"
+  }
+}
+puts "Long clock leaves buffered: $leaf_count"
+
 # LEGALISATION
 # Repair cells inside a band part join its group. Those at a slice's pins
 # land over the partition and move into the nearest channel.

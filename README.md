@@ -104,9 +104,12 @@ package `rumur`).
   overflowed 126,937. The buffer on the combine's `ob_valid` had been kept west by the
   fence rule, since it also feeds the idle status, and `tx_tvalid` missed setup by 244.9
   ps after repair. With shared cells driven only from the east now placed east, the
-  global route has 907 overflow but misses setup by 404.1 ps (the band crossing moved onto
-  a BUFx3 with nine loads, into the STATUS read) and hold by 203.9 ps at FF (`tx_tvalid`'s
-  clock 177 ps after every other register). Both must be mended before the detailed route.
+  global route has 907 overflow, and with a buffer beside the registers of any clock leaf
+  more than 60 um from its driver (`tx_tvalid`'s clock had gone round the combine on M2 to
+  M5) it has 751 overflow, hold -36.7 ps at FF and setup -266.1 ps at SS. The setup misses
+  are two long wires, the reset into `u_slice3` and the `ob_valid` crossing into the
+  STATUS read, then the root gates' enables (-71.5 ps). Whether the ECO stage's long-wire
+  split closes the first two was not tried; the detailed route has not been run.
 - Top timing (run 32, on run 31's route): setup misses by 162.3 ps at SS at the root
   gates' enables (`u_gate_east`, `u_gate_combine`): their hold registers are clocked on the
   ungated branch about 500 ps after the gates, each behind an or-gate that drives a 300 um
