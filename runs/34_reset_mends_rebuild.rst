@@ -161,3 +161,7 @@ with the partitions' macro checkpoints held back, and stopped again by the guard
 CI and a global route ran beside them. Before that, a slice sign-off target run without
 ``-o`` had rebuilt the slice from its macro stage after the fence change; its netlist and
 LEF are identical to the first build's and its ECO gives the same figures.
+
+The slice's sign-off run, at two jobs with nothing but the top's global route beside it,
+then ended in SIGNOFF PASS (28 passed; setup +11.4 ps, hold +11.5 ps, 197,420 um of wire,
+84.5 mW, figures equal to run 31's). The combine's sign-off run was started after it.

@@ -16,8 +16,8 @@ The picture is the routed top of run 31 (die 287.28 um square): the top's own wi
 The placed top of run 29 is `doc/images/txg_top_placed.png`, a placement-density map. Both
 are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
-**The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31) and
-was rebuilt figure for figure in run 34. The combine is routed to GDS with 25 router
+**The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31, and
+run 34 on this RTL and machine). The combine is routed to GDS with 25 router
 markers; its sign-off run ends SIGNOFF OPEN, every miss on the pending list (run 29). The
 top's last sign-off run (run 32) failed, on a layout made before the RTL's reset mends of
 run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response held under
