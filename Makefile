@@ -104,7 +104,8 @@ $(eval $(call pnr_stage,txg_top,top_route,5_1_groute.odb,5_route))
 # The ECO stage ends with exit code 3 when the detailed router stops on a pin
 # without access point (DRT-1231), having named the pin's cell in
 # 5_eco_access.txt; it then runs again from the routed database with that
-# cell's nets routed again too, five attempts at most.
+# cell's nets routed again too, five attempts at most; from the fourth attempt
+# on, every net but the H-tree's is routed again.
 $(BUILD_ROOT)/txg_top/5_eco.odb: $(BUILD_ROOT)/txg_top/5_route.odb flow/pnr/top_eco.tcl flow/pnr/access.tcl flow/pnr/settings.tcl constraints/txg_top.func.sdc
 	rm -f $(BUILD_ROOT)/txg_top/5_eco_access.txt
 	for attempt in 1 2 3 4 5; do \

@@ -666,3 +666,21 @@ has a record of its own under the title "Run NN".
      - 751
      - -
      - n/m
+   * - 35
+     - top
+     - detailed route from run 34's third global route: 0 router markers
+     - -259.8 (extracted)
+     - -1,151.6
+     - -58.3 (FF, extracted)
+     - 751
+     - 0 router markers
+     - n/m
+   * - 35
+     - top
+     - ECO, fourth attempt routing every net again: 0 router markers
+     - -288.6 (extracted)
+     - -3,691.8
+     - -104.5 (FF, extracted)
+     - -
+     - 0 router markers
+     - n/m

@@ -432,6 +432,25 @@ if {[dict size $marker_nets] > $marker_limit} {
   foreach net [access_nets] {
     dict set touched $net 1
   }
+  # In run 35 the router stopped at the scan enable of a different register in
+  # each attempt, although pin access had found points for every pin class;
+  # why the router found none there was not read. After three such stops, every
+  # net but the H-tree's own is routed again from new global routes, as the
+  # route stage routes it.
+  set access_stops 0
+  if {[file exists $::access_file]} {
+    set file [open $::access_file]
+    set access_stops [llength [split [string trim [read $file]] "\n"]]
+    close $file
+  }
+  if {$access_stops >= 3} {
+    foreach net $signal_nets {
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        dict set touched $net 1
+      }
+    }
+    puts "ECO: $access_stops attempts stopped with DRT-1231; every net but the H-tree's is routed again"
+  }
   foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -22,9 +22,11 @@ markers; its sign-off run ends SIGNOFF OPEN, every miss on the pending list (run
 top's last sign-off run (run 32) failed, on a layout made before the RTL's reset mends of
 run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response held under
 its acknowledge). Run 34 rebuilt both partitions from that RTL figure for figure and took
-the top to global route twice; neither was routed in detail (see Open items), so no
-routed top holds the mends yet. The figures below name the run that made them; those of
-run 32 are of the layout before the mends. The run records in `runs/` give the history.
+the top to global route; run 35 routed that top in detail with no router marker and ran
+its ECO, whose fourth attempt routed every net again, also with no marker, but with
+setup -288.6 ps at SS and hold -104.5 ps at FF on its extracted wires (see Open items).
+The figures below name the run that made them; those of run 32 are of the layout before
+the mends. The run records in `runs/` give the history.
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
 it"). From there an RTL change needs a reason from a report, a review or a failing test.
@@ -99,17 +101,17 @@ package `rumur`).
 
 ## Open items
 
-- Top (run 34): the top has not been routed since the reset mends. Its first placement
-  piled the output stage into two spots of the east band part and its global route
-  overflowed 126,937. The buffer on the combine's `ob_valid` had been kept west by the
-  fence rule, since it also feeds the idle status, and `tx_tvalid` missed setup by 244.9
-  ps after repair. With shared cells driven only from the east now placed east, the
-  global route has 907 overflow, and with a buffer beside the registers of any clock leaf
-  more than 60 um from its driver (`tx_tvalid`'s clock had gone round the combine on M2 to
-  M5) it has 751 overflow, hold -36.7 ps at FF and setup -266.1 ps at SS. The setup misses
-  are two long wires, the reset into `u_slice3` and the `ob_valid` crossing into the
-  STATUS read, then the root gates' enables (-71.5 ps). Whether the ECO stage's long-wire
-  split closes the first two was not tried; the detailed route has not been run.
+- Top (runs 34 and 35): the top with the reset mends is placed with shared cells driven
+  only from the east in the east part, and with a buffer beside the registers of any
+  clock leaf more than 60 um from its driver; its global route has 751 overflow and its
+  detailed route no marker (setup -259.8 ps at SS on two long wires, the reset into
+  `u_slice3` and the `ob_valid` crossing into the STATUS read; hold -58.3 ps at FF). The
+  ECO stage's split closed the long wires on its estimate, but its detailed route stopped
+  with DRT-1231 three times, at a different register each time, and the fourth attempt,
+  which routes every net but the H-tree's again, gave 905,881 um of wire against 838,587,
+  540 slew pins, setup -288.6 ps at SS (scan inputs of the planner's and east branch's
+  registers, then the slices' hold registers) and hold -104.5 ps at FF (`tx_tvalid`,
+  the line port). Why the router found no access point at those pins was not read.
 - Top timing (run 32, on run 31's route): setup misses by 162.3 ps at SS at the root
   gates' enables (`u_gate_east`, `u_gate_combine`): their hold registers are clocked on the
   ungated branch about 500 ps after the gates, each behind an or-gate that drives a 300 um
@@ -120,11 +122,12 @@ package `rumur`).
   hold repair closed hold at the repair stage but took 10.5% of cell area and lost 69 ps of
   setup at global route (run 32). A control mutant of the holds survives (101,
   `output_holding` stuck at 1 in the east hold).
-- Top ECO (run 32): its detailed route stopped three times with DRT-1231 in
-  `u_header_stage.g_entry[1]`; the stage now ends with exit code 3 and make runs it again
-  with the named cells' nets routed again, not yet run on a route. The final views of run
-  32 are those of the detailed route (`5_eco.odb` a copy of `5_route.odb`), with 346 slew
-  pins and one capacitance pin over at SS.
+- Top ECO: in run 32 its detailed route stopped three times with DRT-1231 in
+  `u_header_stage.g_entry[1]`. The stage now ends with exit code 3 and make runs it again
+  with the named cells' nets routed again, and from the fourth attempt with every net
+  but the H-tree's routed again (run 35, the only run of it). That full reroute is not
+  repaired on its own wires, so the ECO's result misses by more than the route it
+  replaced; the final views of run 35 are those of the fourth attempt.
 - Top clock (run 32): the taps are 21.2 ps apart at SS and 20.9 ps at FF on the routed tree,
   against 20 ps; they moved between 18.9 and 27.5 ps over three global routes of the same
   tree. Skew through the hierarchy is 199.6 ps at SS (the slices' macros from 445.5 ps,
