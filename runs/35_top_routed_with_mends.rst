@@ -91,3 +91,15 @@ whose next state the ECO's estimate had put at -49.9 ps. The ECO's repair was ma
 the old wires' parasitics and its result was routed from scratch, so nothing repaired
 the new wires. Hold misses at ``tx_tvalid`` from ``tx_tready`` and at the line port's
 registers, as in run 32.
+
+Four-state check
+----------------
+
+``make check-targets`` on the final databases found the four-state run unable to start:
+Icarus rejected the assertion that run 34 added to ``txg_apb_bridge`` (``$past`` and
+``$stable`` are not defined there), so ``control_outputs_known`` reported CANNOT RUN. The
+assertion now stands inside the same ``ifndef __ICARUS__`` guard as the root gates'
+assertions in ``txg_clock_control``; nothing else in the RTL changed, and Verilator, slang
+and Yosys read the same text as before. The four-state run then passes: 0 unknown samples
+in 673 clk and 56 pclk samples. CI does not run this check, which is why the fault was
+not seen on the commit that made it.

@@ -56,12 +56,15 @@ module txg_apb_bridge (
     end
   end
 
-  // The response never changes while the acknowledge stays high.
+  // The response never changes while the acknowledge stays high. Icarus has no $past or
+  // $stable, so the four-state run leaves this assertion out.
+`ifndef __ICARUS__
   always_ff @(posedge clk) begin
     if (acknowledge && $past(acknowledge)) begin
       assert ($stable(response_rdata) && $stable(response_error));
     end
   end
+`endif
 
   assign pending = request_synced || access;
 

@@ -11,10 +11,10 @@ of the slice partition (eight 128x64 register files each) and one combine partit
 
 ![Routed top level](doc/images/txg_top_routed.png)
 
-The picture is the routed top of run 31 (die 287.28 um square): the top's own wires on M6
-(horizontal) and M7 (vertical) over the four slices and the combine, supply grid hidden.
-The placed top of run 29 is `doc/images/txg_top_placed.png`, a placement-density map. Both
-are drawn by `flow/pnr/picture.tcl` (`make picture`).
+The picture is the routed top of run 35 (die 287.28 um square, the ECO's full reroute): the
+top's own wires on M6 (horizontal) and M7 (vertical) over the four slices and the
+combine, supply grid hidden. The placed top of run 34 is `doc/images/txg_top_placed.png`,
+a placement-density map. Both are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
 **The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31, and
 run 34 on this RTL and machine). The combine is routed to GDS with 25 router
@@ -48,7 +48,7 @@ expressions (run 13).
 | Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 1.91% VDD and 2.12% VSS (miss) | 15, 26, 32 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
 | Last line to first header beat | <= 24 cycles | 24, no margin | 32, every bench run |
-| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 32 |
+| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 35 |
 | Placed cells | about 111,000 | slice 20,697 (four copies), combine 61,837, top 61,460: 206,085 in all (final databases; taps, filler and decap cells aside) | 32 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 29, 17 |
