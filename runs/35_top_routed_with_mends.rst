@@ -86,7 +86,7 @@ The new route is worse than the one it replaced, in every figure but the two lon
 wires: 905,881 um of wire against 838,587, 540 slew pins against 373, setup -288.6 ps
 against -259.8 at SS and -73.0 against +17.8 at FF, hold -104.5 ps against -58.3 at FF.
 The worst setup now ends at scan inputs of the planner's and the east branch's
-registers (their scan links routed anew), then at the slices' hold registers (-244.5 ps),
+registers (their scan links routed anew), then at the slice gates' hold registers (-244.5 ps),
 whose next state the ECO's estimate had put at -49.9 ps. The ECO's repair was made on
 the old wires' parasitics and its result was routed from scratch, so nothing repaired
 the new wires. Hold misses at ``tx_tvalid`` from ``tx_tready`` and at the line port's

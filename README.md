@@ -35,21 +35,21 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -162.3 ps (func SS), +153.8 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -162.3 ps | 32, 29, 29, 32 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -85.8 ps (func FF), -71.7 ps (func SS), -52.7 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -85.8 ps (FF) | 32, 29, 29, 32 |
-| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.8% | 32 |
-| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.1%) | 32 |
-| Plain channels between partitions | <= 12 um | 8.04 um | 32 |
-| Tap arrival spread | 20 ps | 21.2 ps at SS, 20.9 ps at FF on the routed tree (miss) | 31 (measured in 32) |
-| Skew through the hierarchy | 100 ps | 199.6 ps at SS, 163.6 ps at FF (miss) | 32 |
-| Insertion delay | 595 ps | 645.1 ps at SS (miss) | 32 |
-| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 7.85% (the top's repair stopped at its buffer limit with hold unmet) | 32 |
-| Idle power | <= 15% of full load | 2.6% (3.7 of 140.4 mW of standard-cell power) | 32 |
-| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 1.91% VDD and 2.12% VSS (miss) | 15, 26, 32 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -288.6 ps (func SS), -73.0 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -288.6 ps | 35, 34, 29, 35 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -97.6 ps (func FF), -64.5 ps (func SS), -73.7 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -105.5 ps (FF) | 35, 34, 29, 35 |
+| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.0% | 35 |
+| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.1%) | 35 |
+| Plain channels between partitions | <= 12 um | 8.04 um | 35 |
+| Tap arrival spread | 20 ps | 15.3 ps at SS, 7.2 ps at FF on the extracted detailed route; 16.7 and 7.1 ps in flat timing of the final databases | 35 |
+| Skew through the hierarchy | 100 ps | 268.7 ps at SS, 219.2 ps at FF (miss) | 35 |
+| Insertion delay | 595 ps | 712.7 ps at SS, at `tx_tvalid` (miss) | 35 |
+| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 7.82% (the top's ECO left hold out at the buffer limit with hold unmet) | 35 |
+| Idle power | <= 15% of full load | 2.5% (3.600 of 142.048 mW of standard-cell power) | 35 |
+| Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 1.92% VDD and 2.12% VSS (miss) | 15, 26, 35 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
-| Last line to first header beat | <= 24 cycles | 24, no margin | 32, every bench run |
+| Last line to first header beat | <= 24 cycles | 24, no margin | 35, every bench run |
 | Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 35 |
-| Placed cells | about 111,000 | slice 20,697 (four copies), combine 61,837, top 61,460: 206,085 in all (final databases; taps, filler and decap cells aside) | 32 |
+| Placed cells | about 111,000 | slice 20,697 (four copies), combine 61,837, top 61,618: 206,243 in all (final databases; taps, filler and decap cells aside) | 35 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 29, 17 |
 
@@ -110,36 +110,37 @@ package `rumur`).
   with DRT-1231 three times, at a different register each time, and the fourth attempt,
   which routes every net but the H-tree's again, gave 905,881 um of wire against 838,587,
   540 slew pins, setup -288.6 ps at SS (scan inputs of the planner's and east branch's
-  registers, then the slices' hold registers) and hold -104.5 ps at FF (`tx_tvalid`,
+  registers, then the slice gates' hold registers) and hold -104.5 ps at FF (`tx_tvalid`,
   the line port). Why the router found no access point at those pins was not read.
-- Top timing (run 32, on run 31's route): setup misses by 162.3 ps at SS at the root
-  gates' enables (`u_gate_east`, `u_gate_combine`): their hold registers are clocked on the
-  ungated branch about 500 ps after the gates, each behind an or-gate that drives a 300 um
-  wire, and the holds' own next-state paths miss by 45.5 ps too. Hold misses by 85.8 ps at
-  FF, worst at the line port's input registers, whose ungated tree is clocked about 110 ps
-  after the register the port budgets count from; the hold repair stops at the resizer's
-  buffer limit (7.85% of cell area). A trial with the kit's HB delay cells allowed in the
-  hold repair closed hold at the repair stage but took 10.5% of cell area and lost 69 ps of
-  setup at global route (run 32). A control mutant of the holds survives (101,
-  `output_holding` stuck at 1 in the east hold).
+- Top timing (run 35): setup misses by 288.6 ps at SS, first at scan inputs of the
+  planner's and east branch's registers whose links the ECO's full reroute made long (up
+  to 2.16 ns of slew), then at the root gates' hold registers in `u_clock_control`
+  (`slice_hold[2]`, -244.5 ps), which were the setup repair's last miss on the ECO's
+  estimate (-49.9 ps); they are clocked on the ungated branch some 500 ps after the gates
+  (run 32). Hold misses by 105.5 ps at FF at `tx_tvalid` from `tx_tready` and at the line
+  port's input registers (-77.4 ps at FF on the ECO's extraction), with the hold buffers
+  at 7.82% of cell area against 8%, so the ECO leaves hold out. A trial with the kit's HB
+  delay cells allowed in the hold repair closed hold at the repair stage but took 10.5% of
+  cell area and lost 69 ps of setup at global route (run 32). A control mutant of the
+  holds survives (101, `output_holding` stuck at 1 in the east hold).
 - Top ECO: in run 32 its detailed route stopped three times with DRT-1231 in
   `u_header_stage.g_entry[1]`. The stage now ends with exit code 3 and make runs it again
   with the named cells' nets routed again, and from the fourth attempt with every net
   but the H-tree's routed again (run 35, the only run of it). That full reroute is not
   repaired on its own wires, so the ECO's result misses by more than the route it
   replaced; the final views of run 35 are those of the fourth attempt.
-- Top clock (run 32): the taps are 21.2 ps apart at SS and 20.9 ps at FF on the routed tree,
-  against 20 ps; they moved between 18.9 and 27.5 ps over three global routes of the same
-  tree. Skew through the hierarchy is 199.6 ps at SS (the slices' macros from 445.5 ps,
-  `tx_tvalid` at 645.1 ps) and insertion 645.1 ps against 595 ps; the port registers spread
-  73.8 ps at SS and 91.6 ps at FF against 44.45 ps.
-- Top layout (run 32): the top was floorplanned on the slice's placement abstract, whose
-  obstructions end 1 um short of the final abstract's, so sign-off's macros check fails.
-  Sign-off's LVS finds four shorts, each among top nets that end at partition scan pins
-  (one of them into `u_slice1`); where the shapes meet was not read. Both abstracts of a
-  partition now obstruct M1 to M5 and the threshold-voltage layers over its whole outline,
-  as the combine's already did; the top takes that up when it is rebuilt from its
-  floorplan. Drop is 1.91% on VDD and 2.12% on VSS against 1.5%.
+- Top clock (run 35): the taps are 15.3 ps apart at SS and 7.2 ps at FF on the extracted
+  detailed route (16.7 and 7.1 ps in flat timing of the final databases), against 20 ps.
+  Skew through the hierarchy is 268.7 ps at SS (the slices' macros from 444.0 ps,
+  `tx_tvalid` at 712.7 ps) and insertion 712.7 ps against 595 ps; the port registers
+  spread 168.4 ps at SS and 160.5 ps at FF against 44.45 ps, again from `tx_tvalid`,
+  whose clock leaf was at 618.0 ps on the global route and is late again on the ECO's
+  full reroute.
+- Top layout (run 35): built on the partitions' full-outline abstracts, the top passes
+  sign-off's macros check, and its LVS finds no short (run 32 had four at partition scan
+  pins). The routing check finds 30 spacing markers on M6 and 24 on M7, each between an
+  H-tree bar net, whose wires the ECO kept, and a net the ECO routed anew beside it; the
+  router itself reported none. Drop is 1.92% on VDD and 2.12% on VSS against 1.5%.
 - Combine congestion (run 28): with the template stores stacked in two pairs at the west
   edge the global route overflows 885 (1,803 in run 27, with the stores in one row), about
   40 of it at the stores and the rest in a column 60 to 110 um from the west edge, where
@@ -174,8 +175,7 @@ package `rumur`).
   the ungated branch 213 to 278 ps), which drives its 6,315 hold buffers (design review
   N14).
 - The register match against the RTL (`rtl`) passes on the new synthesised netlists of all
-  three levels (run 20) and on the combine's final netlist (run 26); the top's final
-  netlist predates it and fails.
+  three levels (run 20), on the combine's final netlist (run 26) and on the top's (run 35).
 - The ECO stages repeat each other (`flow/pnr/eco.tcl` and `flow/pnr/top_eco.tcl`).
 - Size: about 208,000 placed cells against about 111,000 (design review N4).
 - The latency from a segment's last line to its first header beat is 24 cycles, the limit
