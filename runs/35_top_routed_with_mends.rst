@@ -103,3 +103,67 @@ assertions in ``txg_clock_control``; nothing else in the RTL changed, and Verila
 and Yosys read the same text as before. The four-state run then passes: 0 unknown samples
 in 673 clk and 56 pclk samples. CI does not run this check, which is why the fault was
 not seen on the commit that made it.
+
+Final views, scan and flat timing
+---------------------------------
+
+``make final-txg_top scan-sim-txg_top`` wrote the GDS, netlist, SPEF and the three
+Liberty views from the ECO's database; the scan shift simulation passes all 111 chains
+through the top's ports on every level's final netlist. ``make check-targets``:
+
+.. code-block:: text
+
+   tap_spread 15.3 ps at SS (FF 7.2 and SS 15.3, extracted) against <= 20 ps PASS
+   clock_skew 268.7 ps at SS (FF 219.2, SS 268.7) against <= 100 ps MISS
+   clock_insertion 712.7 ps at SS against <= 595 ps MISS
+   hold_buffer_share_txg_top 7.82% of cell area against < 8% PASS
+   slvt_share_txg_top 11.0% of cells against <= 32% PASS
+   idle_power_share 2.5% of full load (3.600 of 142.048 mW) against <= 15% PASS
+   segment_latency 24 cycles against <= 24 cycles PASS
+   flat_setup_func_SS WNS -288.6 ps TNS -6437.6 ps against WNS >= 0 ps MISS
+   flat_hold_func_FF WNS -97.6 ps TNS -119423.8 ps against WNS >= 0 ps MISS
+   flat_setup_func_FF WNS -73.0 ps TNS -165.6 ps against WNS >= 0 ps MISS
+   flat_hold_shift_FF WNS -73.7 ps TNS -11579.1 ps against WNS >= 0 ps MISS
+
+The four-state check (CANNOT RUN in this pass) is described above; it passes on the
+guarded RTL.
+
+Sign-off run
+------------
+
+``signoff run -j 3 signoff/txg_top.toml`` (signoff 1.6d, 1 h 55 min, with CI and the
+target checks beside it for part of the run) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txg_top (not signed off): 21 passed; failed: macros, routing, lvs, slack, levels;
+     open: ir, clocks, electrical, record
+   PASS  rtl        6 of 6       PASS  drc    3 of 3      PASS  gatesim  24 of 24
+   PASS  bench     16 of 16      PASS  mutants 2 of 2 (survivors 14 and 100, as in run 34)
+   FAIL  slack     setup -288.6 ps (SS), hold -105.5 ps (FF), output setup -2.5 ps at scan_out[36]
+   FAIL  routing   30 Metal_Spacing markers on M6 and 24 on M7, beside the H-tree bars
+   FAIL  lvs       nothing fails under the pending row of run 32's four shorts: remove the row
+   FAIL  macros    nothing fails under the pending row of run 32's slice LEF: remove the row
+   FAIL  levels    txg_slice: report.json says PASS, but changed since: rtl/top/txg_apb_bridge.sv;
+                   txg_combine: no run of its own has judged this GDS
+
+The register match against the RTL now passes on the top's final netlist, DRC passes,
+LVS finds no short and the macros check no difference from the final abstracts: the
+top built on full-outline abstracts has none of run 32's layout faults. The two rows of
+the pending list that described them were removed before the run ended, which is why
+the run lists lvs and macros as failed. The slice's level entry fails because the
+four-state guard in ``txg_apb_bridge`` was committed while the run went on, after the
+slice's own sign-off run; the slice's run was started again on the guarded RTL. The
+combine's own run could not be completed beside the top's route (stopped by the memory
+guard), so no run of its own has judged its rebuilt GDS.
+
+What is open
+------------
+
+The top with the reset mends is routed, through its ECO and signed off as far as the
+checks above; it is not signed off. Its timing after the ECO's full reroute is worse than
+the detailed route it replaced (setup -288.6 against -259.8 ps, hold -105.5 against
+-58.3 ps), and the clock of ``tx_tvalid`` is late again (712.7 ps at SS). The ECO stage
+should keep the better of the two databases or repair on the new wires after a full
+reroute; neither was tried. Why the router found no access point at three registers'
+pins was not read.

@@ -16,17 +16,19 @@ top's own wires on M6 (horizontal) and M7 (vertical) over the four slices and th
 combine, supply grid hidden. The placed top of run 34 is `doc/images/txg_top_placed.png`,
 a placement-density map. Both are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
-**The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31, and
-run 34 on this RTL and machine). The combine is routed to GDS with 25 router
-markers; its sign-off run ends SIGNOFF OPEN, every miss on the pending list (run 29). The
-top's last sign-off run (run 32) failed, on a layout made before the RTL's reset mends of
-run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response held under
-its acknowledge). Run 34 rebuilt both partitions from that RTL figure for figure and took
-the top to global route; run 35 routed that top in detail with no router marker and ran
-its ECO, whose fourth attempt routed every net again, also with no marker, but with
-setup -288.6 ps at SS and hold -104.5 ps at FF on its extracted wires (see Open items).
-The figures below name the run that made them; those of run 32 are of the layout before
-the mends. The run records in `runs/` give the history.
+**The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31,
+and run 34 on this RTL and machine). The combine is routed to GDS with 25 router markers;
+its last complete sign-off run ends SIGNOFF OPEN, every miss on the pending list (run 29),
+and no run of its own has judged the GDS rebuilt in run 34. The top with the RTL's reset
+mends of run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response
+held under its acknowledge) was routed in run 35 with no router marker; its ECO's fourth
+attempt routed every net again, also with no marker, but with setup -288.6 ps at SS and
+hold -105.5 ps at FF. The top's sign-off run (run 35) ends SIGNOFF FAIL on slack, routing
+(54 spacing markers beside the H-tree bars) and levels, with IR drop, clocks, slew and the
+record open. DRC passes, the register match against the RTL passes, and LVS and the macros
+check find no fault (each is listed as failed only for a pending row of run 32 with
+nothing under it, since removed). See Open items. The figures below name the run that made
+them, and the run records in `runs/` give the history.
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
 it"). From there an RTL change needs a reason from a report, a review or a failing test.
@@ -122,7 +124,7 @@ package `rumur`).
   at 7.82% of cell area against 8%, so the ECO leaves hold out. A trial with the kit's HB
   delay cells allowed in the hold repair closed hold at the repair stage but took 10.5% of
   cell area and lost 69 ps of setup at global route (run 32). A control mutant of the
-  holds survives (101, `output_holding` stuck at 1 in the east hold).
+  holds survives (mutant 100 in run 35, `output_holding` stuck at 1 in the east hold).
 - Top ECO: in run 32 its detailed route stopped three times with DRT-1231 in
   `u_header_stage.g_entry[1]`. The stage now ends with exit code 3 and make runs it again
   with the named cells' nets routed again, and from the fourth attempt with every net
