@@ -167,3 +167,8 @@ the detailed route it replaced (setup -288.6 against -259.8 ps, hold -105.5 agai
 should keep the better of the two databases or repair on the new wires after a full
 reroute; neither was tried. Why the router found no access point at three registers'
 pins was not read.
+
+The slice's sign-off run on the guarded RTL (``signoff run -j 3 signoff/txg_slice.toml``,
+started after the top's ended) ends in SIGNOFF PASS: 28 passed, setup +11.4 ps, hold
++11.5 ps, 197,420 um of wire and 84.5 mW, as in run 34. A later top run finds the slice's
+level entry current.

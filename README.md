@@ -17,7 +17,7 @@ combine, supply grid hidden. The placed top of run 34 is `doc/images/txg_top_pla
 a placement-density map. Both are drawn by `flow/pnr/picture.tcl` (`make picture`).
 
 **The design is not signed off.** The slice is signed off (SIGNOFF PASS, runs 25 to 31,
-and run 34 on this RTL and machine). The combine is routed to GDS with 25 router markers;
+run 34, and run 35 on this RTL and machine). The combine is routed to GDS with 25 router markers;
 its last complete sign-off run ends SIGNOFF OPEN, every miss on the pending list (run 29),
 and no run of its own has judged the GDS rebuilt in run 34. The top with the RTL's reset
 mends of run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response
@@ -37,8 +37,8 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -288.6 ps (func SS), -73.0 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -288.6 ps | 35, 34, 29, 35 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -97.6 ps (func FF), -64.5 ps (func SS), -73.7 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -105.5 ps (FF) | 35, 34, 29, 35 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -288.6 ps (func SS), -73.0 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -288.6 ps | 35, 35, 29, 35 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -97.6 ps (func FF), -64.5 ps (func SS), -73.7 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -105.5 ps (FF) | 35, 35, 29, 35 |
 | SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.0% | 35 |
 | Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.1%) | 35 |
 | Plain channels between partitions | <= 12 um | 8.04 um | 35 |
