@@ -70,6 +70,98 @@ proc eco_figures {} {
 }
 set routed_figures [eco_figures]
 
+# UNGATED REGISTERS IN THE EAST PART
+# The ungated buffer hangs on the west bar end's band buffer, and the tree
+# that the tree stage builds below it spans the west part. A register of that
+# branch in the east part is reached over a wire across the top: on run 36's
+# route tx_tvalid's register, beside its port, was clocked from the west over
+# 150 um, 112.7 ps after the port registers' mean at SS, and a buffer halfway
+# along the wire did not bring it forward. Such registers are clocked instead
+# from a twin of the ungated buffer on the east bar end's band buffer (which
+# then drives two cells, as the west one does), through a chain of delay
+# buffers beside them that brings their mean arrival nearest the port
+# registers' mean at SS and FF, as the tree stage matches its taps. The west
+# tree's buffers that then drive nothing are removed.
+proc ungated_east_pins {} {
+  set ungated [$::block findInst htree_ungated]
+  if {$ungated eq "NULL"} {
+    error "ECO: the H-tree's ungated buffer htree_ungated is missing"
+  }
+  set area [lindex [[$::block findRegion top_east] getBoundaries] 0]
+  set found {}
+  set nets [list [[$ungated findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        # The tree builder's dummy loads drive nothing.
+        set drives 0
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+            set drives 1
+          }
+        }
+        if {!$drives} {
+          continue
+        }
+        error "ECO: [$inst getName]/[[$iterm getMTerm] getName] ($master) on the ungated tree is neither a buffer nor a clock pin"
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers below the H-tree whose output drives nothing are removed, with
+# their nets, up the tree for as long as that leaves another such buffer.
+proc remove_idle_clock_buffers {nets} {
+  set removed {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend nets $input
+  }
+  return $removed
+}
+
+set east_pins [ungated_east_pins]
+puts "Ungated registers in the east part: [llength $east_pins] ([join [lmap iterm $east_pins {[$iterm getInst] getName}] {, }])"
+
 # ROUTER MARKERS
 # Every signal net named in the detailed router's last markers gets a new
 # global route, except the H-tree's own nets, which keep the guides of the
@@ -205,13 +297,162 @@ if {[dict size $marker_nets] > $marker_limit} {
   puts "ECO: [dict size $marker_nets] nets in the router's markers, over $marker_limit; the route stands as it is"
   file copy -force $build/5_route_drc.rpt $build/5_eco_drc.rpt
 } elseif {$setup_slack < 0 || $hold_slack < $hold_goal || $electrical || [dict size $marker_nets] ||
-    [llength $crossing_nets]} {
+    [llength $crossing_nets] || [llength $east_pins]} {
   # Every cell as it stands, to find what the repair adds, resizes or moves
   set rerouted 1
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # The twin of the ungated buffer and its delay chain (see UNGATED REGISTERS
+  # IN THE EAST PART above).
+  if {[llength $east_pins]} {
+    set band [$block findInst htree_band_east]
+    set ungated [$block findInst htree_ungated]
+    if {$band eq "NULL"} {
+      error "ECO: the H-tree's east band buffer htree_band_east is missing"
+    }
+    set ::east_names [lmap iterm $east_pins {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    set ::east_target {}
+    foreach corner {SS FF} {
+      set latencies [register_latencies $corner]
+      set values {}
+      foreach pin [port_register_pins] {
+        if {[dict exists $latencies $pin] && $pin ni $::east_names} {
+          lappend values [dict get $latencies $pin]
+        }
+      }
+      lappend ::east_target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    proc east_arrival {corner} {
+      set values [lmap pin $::east_names {pin_latency $pin $corner}]
+      return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    proc east_miss {} {
+      return [tcl::mathfunc::max [expr {abs([east_arrival SS] - [lindex $::east_target 0])}] \
+        [expr {abs([east_arrival FF] - [lindex $::east_target 1])}]]
+    }
+    puts [format "Ungated east, before: %.1f ps at SS, %.1f ps at FF; port registers' mean %.1f ps at SS, %.1f ps at FF" \
+      [east_arrival SS] [east_arrival FF] {*}$::east_target]
+
+    lassign [$band getLocation] x y
+    set twin [odb::dbInst_create $block [$ungated getMaster] htree_ungated_east]
+    $twin setLocation $x [expr {$y - [[$ungated getMaster] getHeight]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$band findITerm Y] getNet]
+    set head [odb::dbNet_create $block htree_ungated_east_out]
+    $head setSigType CLOCK
+    [$twin findITerm Y] connect $head
+    set old_nets {}
+    foreach iterm $east_pins {
+      dict set old_nets [$iterm getNet] 1
+      $iterm disconnect
+      $iterm connect $head
+    }
+    puts "West tree buffers removed: [join [remove_idle_clock_buffers [dict keys $old_nets]] {, }]"
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $east_pins {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set chain_x [expr {$sum_x / [llength $east_pins]}]
+    set chain_y [expr {$sum_y / [llength $east_pins]}]
+    set delay_masters [lmap name {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
+      [ord::get_db] findMaster $name
+    }]
+    set error [east_miss]
+    set added 0
+    while {$added < 24} {
+      set input [[lindex $east_pins 0] getNet]
+      set index [expr {$added + 1}]
+      set feed [odb::dbNet_create $block htree_ungated_east_delay_$index]
+      $feed setSigType CLOCK
+      set delay [odb::dbInst_create $block [lindex $delay_masters 0] htree_ungated_east_delay_buffer_$index]
+      $delay setLocation $chain_x $chain_y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $feed
+      foreach iterm $east_pins {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      set best {}
+      foreach master $delay_masters {
+        $delay swapMaster $master
+        set trial [east_miss]
+        if {$best eq {} || $trial < [lindex $best 0]} {
+          set best [list $trial $master]
+        }
+      }
+      if {[lindex $best 0] >= $error} {
+        foreach iterm $east_pins {
+          $iterm disconnect
+          $iterm connect $input
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $feed
+        break
+      }
+      $delay swapMaster [lindex $best 1]
+      set error [lindex $best 0]
+      incr added
+    }
+    puts [format "Ungated east: %d delay buffers, %.1f ps at SS, %.1f ps at FF (unrouted wires of the new nets not counted)" \
+      $added [east_arrival SS] [east_arrival FF]]
+
+    # Hold buffers that the repair stage put ahead of these registers' data
+    # inputs for their late clock (on run 36's route, three BUFx2 from
+    # tx_tready to tx_tvalid's register) cost setup time once the clock comes
+    # earlier. Each comes off where every endpoint behind it keeps the hold
+    # goal, or its own slack where that was under the goal, in both corners.
+    set hold_off {}
+    foreach iterm $east_pins {
+      set inst [$iterm getInst]
+      if {[$inst findITerm D] eq "NULL"} {
+        continue
+      }
+      set d_pin [sta::get_port_pin_error pin "[$inst getName]/D"]
+      foreach cell [get_fanin -to $d_pin -flat -only_cells -levels 12] {
+        set buffer [sta::sta_to_db_inst $cell]
+        if {$buffer eq "NULL" || ![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+          continue
+        }
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getBTerms]]} {
+          continue
+        }
+        set ends [get_fanout -from [sta::get_port_pin_error pin "[$buffer getName]/Y"] -flat -endpoints_only]
+        set before_slack [lmap end $ends {get_property $end slack_min}]
+        set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        foreach load $loads {
+          $load disconnect
+          $load connect $input
+        }
+        set kept 1
+        foreach end $ends old $before_slack {
+          if {[get_property $end slack_min] < min($old, $hold_goal)} {
+            set kept 0
+          }
+        }
+        if {$kept} {
+          lappend hold_off [$buffer getName]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        } else {
+          foreach load $loads {
+            $load disconnect
+            $load connect $output
+          }
+        }
+      }
+    }
+    puts "Hold buffers taken off ahead of them: [llength $hold_off] ([join $hold_off {, }])"
   }
 
   # LONG WIRES
@@ -268,10 +509,10 @@ if {[dict size $marker_nets] > $marker_limit} {
   # LONG CLOCK WIRES
   # A clock net below the H-tree whose wire runs more than 120 um from its
   # driver to a load gets a buffer halfway to those loads, as a long signal
-  # wire does. On the routed top, the ungated branch reached tx_tvalid's
-  # register, the latest clock pin of the design, over a 150 um wire to the
-  # east part. The tree's own levels span up to about 100 um and stay as they
-  # are; the H-tree's nets carry its wire rule and are left to it.
+  # wire does. The ungated registers in the east part have a source of their
+  # own (above), and the tree's own levels span up to about 100 um, so on the
+  # routed top no net is split; the H-tree's nets carry its wire rule and are
+  # left to it.
   set clock_split 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
@@ -329,6 +570,106 @@ if {[dict size $marker_nets] > $marker_limit} {
   if {$setup_slack < 0} {
     repair_timing -setup -repair_tns 100 -max_passes 50 -skip_buffer_removal
   }
+
+  # PORT PATHS
+  # The port budgets include the wire between a port and its own buffer. On
+  # run 36's route rd_valid's buffer stood 66 um in from its pin, and the
+  # port's wire took 48.9 ps at SS on the path to the root gates' hold
+  # registers, the worst path at FF; scan_out[33]'s BUFx2 stood 82 um from its
+  # pin and took 119.9 ps, 3.1 ps over the output budget once routed. Where a
+  # port's path has less than 20 ps of setup slack, an input port's buffer
+  # moves beside its pin, and an output port's buffer takes the size that
+  # gives the port the most slack, the other cells of its worst path the
+  # fastest flavour. The extracted wire of a moved buffer's old place stands
+  # until the route, so the move is timed only there.
+  set port_margin 20.0
+  proc port_slack {name} {
+    set path [lindex [find_timing_paths -to [get_ports $name] -path_delay max] 0]
+    if {$path eq ""} {
+      error "ECO: no setup path ends at the port $name"
+    }
+    return [get_property $path slack]
+  }
+  set core [$block getCoreArea]
+  set moved {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max $port_margin \
+      -group_path_count 200 -endpoint_path_count 1] {
+    set port_name [get_full_name [get_property $path startpoint]]
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL" || [dict exists $moved $port_name]} {
+      continue
+    }
+    dict set moved $port_name 1
+    set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    # The rows' end caps and taps line the core's edge: the buffer goes 2 um
+    # inside it, for the legaliser to put on a free site.
+    set pin [$port getBBox]
+    set inset [expr {round(2.0 * $dbu)}]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 10 * $dbu} {
+      continue
+    }
+    $inst setLocation $x $y
+    puts [format "Input port %s (%.1f ps): %s moved to its pin from %.1f um away" $port_name \
+      [get_property $path slack] [$inst getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+  }
+  set sized 0
+  set swapped 0
+  # The paths are found afresh after each change, which ends the old ones.
+  set outputs {}
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -slack_max $port_margin \
+      -group_path_count 100 -endpoint_path_count 1] {
+    lappend outputs [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $outputs {
+    set before_slack [port_slack $name]
+    set port [$block findBTerm $name]
+    set driver [expr {$port eq "NULL" ? "NULL" : [[$port getNet] getFirstOutput]}]
+    if {$driver ne "NULL"} {
+      set buffer [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+      set current [get_property $buffer ref_name]
+      if {[string match BUF* $current]} {
+        set best [list [port_slack $name] $current]
+        foreach cell {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+          replace_cell $buffer $cell
+          set slack [port_slack $name]
+          if {$slack > [lindex $best 0]} {
+            set best [list $slack $cell]
+          }
+        }
+        replace_cell $buffer [lindex $best 1]
+        if {[lindex $best 1] ne $current} {
+          incr sized
+        }
+      }
+    }
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -to [get_ports $name] -path_delay max] 0] points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell]} {
+        lappend cells $cell
+      }
+    }
+    foreach cell $cells {
+      set master [get_property $cell ref_name]
+      if {[regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} fastest] && [llength [get_lib_cells -quiet */$fastest]]} {
+        replace_cell $cell $fastest
+        incr swapped
+      }
+    }
+    puts [format "Output port %s: %.1f ps before, %.1f ps after" $name $before_slack [port_slack $name]]
+  }
+  puts "Output ports: $sized port buffers resized, $swapped cells given the fastest flavour"
 
   # Hold repair gets the buffer count that the hold buffers' share of cell
   # area leaves, counted in BUFx2 cells, and stops with RSZ-0060 at it. It
@@ -412,13 +753,13 @@ if {[dict size $marker_nets] > $marker_limit} {
   hold_scan_enable
 
   # LEGALIZATION
-  # Unchanged cells are locked, so that only new and resized ones move. New
-  # cells inside a band part join its group.
+  # Unchanged cells are locked, so that only new, resized and moved ones
+  # move. New cells inside a band part join its group.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -428,6 +769,12 @@ if {[dict size $marker_nets] > $marker_limit} {
   detailed_placement -max_displacement {80 80}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  # A cell left off its site costs an hour of routing and ends in router
+  # markers (two on M1 in run 37's first attempt, where moved cells had been
+  # locked where they were put), so the stage stops here.
+  if {[catch {check_placement -verbose} message]} {
+    error "ECO: the legalised placement fails its check: $message"
   }
 
   # NETS ROUTED AGAIN
@@ -585,7 +932,13 @@ if {$rerouted} {
     puts [format "Choice: %s routed %s, ECO %s" $key [dict get $routed_figures $key] [dict get $eco_figures $key]]
   }
   if {[llength $worse]} {
-    # A copy keeps its source's date; make needs the stage's own.
+    # The stage's own route is kept aside for reading. A copy keeps its
+    # source's date; make needs the stage's own.
+    foreach name {5_eco.odb 5_eco.spef 5_eco_drc.rpt} {
+      if {[file exists $build/$name]} {
+        file copy -force $build/$name $build/[string map {5_eco 5_eco_rejected} $name]
+      }
+    }
     foreach {source target} {5_route.odb 5_eco.odb 5_route.spef 5_eco.spef 5_route_drc.rpt 5_eco_drc.rpt} {
       file copy -force $build/$source $build/$target
       file mtime $build/$target [clock seconds]
