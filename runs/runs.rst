@@ -702,3 +702,12 @@ has a record of its own under the title "Run NN".
      - -
      - 0 router markers
      - n/m
+   * - 37
+     - top
+     - ECO on run 35's detailed route with an east source for the ungated branch's east register and the port paths repaired, every net routed again
+     - -83.4 (extracted and sign-off), -105.0 (flat)
+     - -502.0
+     - -42.9 (FF, extracted and sign-off)
+     - -
+     - 0 router markers
+     - n/m

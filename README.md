@@ -11,7 +11,7 @@ of the slice partition (eight 128x64 register files each) and one combine partit
 
 ![Routed top level](doc/images/txg_top_routed.png)
 
-The picture is the final database of the top in run 36 (die 287.28 um square, the ECO's
+The picture is the final database of the top in run 37 (die 287.28 um square, the ECO's
 route, which is the hand-off): the top's own wires on M6 (horizontal) and M7 (vertical)
 over the four slices and the combine, supply grid hidden. The placed top of run 34 is
 `doc/images/txg_top_placed.png`, a placement-density map. Both are drawn by
@@ -22,14 +22,15 @@ run 34, and run 35 on this RTL and machine). The combine is routed to GDS with 2
 markers; its sign-off run on the GDS rebuilt in run 34 ends SIGNOFF OPEN, every miss on
 the pending list and the same as in run 29 (run 36). The top with the RTL's reset mends of
 run 34 (`tx_tlast` cleared with `tx_tvalid` at a core reset, the APB response held under
-its acknowledge) was routed in run 35 with no router marker, and its ECO, which now routes
-every net again on the route stage's guides, ends with no router marker, setup -100.5 ps
-at SS and hold -45.8 ps at FF (run 36). The top's sign-off run (run 36) ends SIGNOFF FAIL,
-on routing and electrical only for two pending rows of run 35 with nothing under them (the
-H-tree spacing markers and the load pins, both rows since removed), with IR drop, slack,
-clocks, slew, levels (the combine's own run is OPEN) and the record open; DRC, LVS, the
-macros check, the routing check and the register match against the RTL pass. See Open
-items. The figures below name the run that made them, and the run records in `runs/` give
+its acknowledge) was routed in run 35 with no router marker, and its ECO, which routes
+every net again on the route stage's guides, ends with no router marker, setup -83.4 ps
+at SS and hold -42.9 ps at FF on its extracted route (run 37). The top's sign-off run on
+that database (run 37) ends SIGNOFF FAIL, on slack only for the pending row of run 36's
+scan output budget, which no output misses now (the row is since removed); slack (setup
+-83.4 ps at SS, hold -42.9 ps at FF), port register skew at SS (47.8 ps against 44.45 ps),
+slew (48 pins), IR drop, levels (the combine's own run is OPEN) and the record are open;
+DRC, LVS, the macros check, the routing check and the register match against the RTL pass.
+See Open items. The figures below name the run that made them, and the run records in `runs/` give
 the history.
 
 RTL freeze starts at commit 9383d00 ("Make the RTL simulate in four states and freeze
@@ -39,21 +40,21 @@ expressions (run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -123.0 ps (func SS), +132.0 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -100.5 ps | 36, 35, 36, 36 |
-| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -39.4 ps (func FF), -32.6 ps (func SS), -34.2 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -45.8 ps (FF) | 36, 35, 36, 36 |
-| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.0% | 36 |
-| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.1%) | 36 |
-| Plain channels between partitions | <= 12 um | 8.04 um | 36 |
-| Tap arrival spread | 20 ps | 15.3 ps at SS, 7.2 ps at FF on the extracted detailed route (the report judged); 16.1 and 6.4 ps in flat timing of the final databases, whose tree the ECO routed again | 35, 36 |
-| Skew through the hierarchy | 100 ps | 210.2 ps at SS, 160.9 ps at FF (miss) | 36 |
-| Insertion delay | 595 ps | 652.5 ps at SS, at `tx_tvalid` (miss) | 36 |
-| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 7.82% (the top's ECO left hold out at the buffer limit with hold unmet) | 36 |
-| Idle power | <= 15% of full load | 2.6% (3.593 of 140.356 mW of standard-cell power) | 36 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | WNS >= 0 | flat -105.0 ps (func SS), +139.9 ps (func FF); sign-off per level: slice +11.4 ps, combine -98.1 ps, top -83.4 ps | 37, 35, 36, 37 |
+| Hold, SS and FF, 8 ps uncertainty | WNS >= 0 | flat -37.7 ps (func FF), -31.9 ps (func SS), -33.5 ps (shift FF); slice +11.5 ps, combine -13.2 ps (SS), top -42.9 ps (FF) | 37, 35, 36, 37 |
+| SLVT share, each level | <= 32% | slice 20.6%, combine 11.5%, top 11.1% | 37 |
+| Starting utilization | slice 50%, combine 52% | 50.8%, 52.3% (final: slice 54.9%, combine 63.4%, top 82.1%) | 37 |
+| Plain channels between partitions | <= 12 um | 8.04 um | 37 |
+| Tap arrival spread | 20 ps | 15.3 ps at SS, 7.2 ps at FF on the extracted detailed route (the report judged); 16.6 and 7.1 ps in flat timing of the final databases, whose tree the ECO routed again | 35, 37 |
+| Skew through the hierarchy | 100 ps | 149.3 ps at SS, 119.5 ps at FF (miss) | 37 |
+| Insertion delay | 595 ps | 592.3 ps at SS, at `u_output_stage.g_entry[4].stored[139]` | 37 |
+| Hold buffers | < 8% of cell area | slice 3.32%, combine 5.56%, top 7.82% (the top's ECO left hold out at the buffer limit with hold unmet) | 37 |
+| Idle power | <= 15% of full load | 2.5% (3.573 of 140.330 mW of standard-cell power) | 37 |
 | Static IR drop per rail | 2.5% (top 1.5%, partitions 1.0%) | slice 0.68%, combine 0.63%; top 1.92% VDD and 2.12% VSS (miss) | 15, 26, 36 |
 | Stream rate (locked goal) | >= 99 beats per 100 cycles | 100 | bench `workload`, CI |
-| Last line to first header beat | <= 24 cycles | 24, no margin | 36, every bench run |
-| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 36 |
-| Placed cells | about 111,000 | slice 20,697 (four copies), combine 61,837, top 61,619: 206,244 in all (final databases; taps, filler and decap cells aside) | 36 |
+| Last line to first header beat | <= 24 cycles | 24, no margin | 37, every bench run |
+| Control outputs known after reset (Icarus) | no unknown sample | 0 unknown samples in 673 clk and 56 pclk samples | 37 |
+| Placed cells | about 111,000 | slice 20,697 (four copies), combine 61,837, top 61,628: 206,253 in all (final databases; taps, filler and decap cells aside) | 37 |
 | Coverage | 90% lines and branches | 100% lines, 99.78% branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; slice 30 of 30, 19 of 20 | 29, 17 |
 
@@ -105,52 +106,63 @@ package `rumur`).
 
 ## Open items
 
-- Top (runs 34 to 36): the top with the reset mends is placed with shared cells driven
+- Top (runs 34 to 37): the top with the reset mends is placed with shared cells driven
   only from the east in the east part, and with a buffer beside the registers of any
   clock leaf more than 60 um from its driver; its global route has 751 overflow and its
   detailed route no marker (setup -259.8 ps at SS on two long wires, the reset into
-  `u_slice3` and the `ob_valid` crossing into the STATUS read). The ECO stage splits long
-  wires (108) and clock wires longer than 120 um (one), repairs slew and setup on the
-  extracted route, gives the changed nets new global routes and routes every net again,
-  the H-tree's included, on the route stage's guides; it keeps the routed database where
-  its own route is worse. In run 36 its route stands: no router marker, 832,082 um of wire
-  (838,587 before), setup -100.5 ps at SS and +136.4 ps at FF (-259.8 and +17.8 before),
-  36 slew and no load violations (373 and 1).
-- Top timing (run 36): setup misses by 100.5 ps at SS at `u_apb_bridge.response_rdata[16]`
-  from the combine's `ob_valid`, whose long wire the ECO split but did not close (-123.0 ps
-  in flat timing), then at the root gates' hold registers in `u_clock_control` (-48.0 ps),
-  which are clocked on the ungated branch some 500 ps after the gates (run 32). One scan
-  output misses its port budget by 3.1 ps (`scan_out[33]`). Hold misses by 45.8 ps at FF
-  at the line port's input registers from `rd_data`, and by 32.6 ps at SS at scan inputs
-  in the output stage, with the hold buffers at 7.82% of cell area against 8%, so the ECO
-  leaves hold out. A trial with the kit's HB delay cells allowed in the hold repair closed
-  hold at the repair stage but took 10.5% of cell area and lost 69 ps of setup at global
-  route (run 32). An incremental detailed route on the routed top stops with DRT-1231 at
-  an untouched register even for one changed net (scratch trial, run 36), so the ECO
-  routes every net again. A control mutant of the holds survives (mutant 100 in run 35,
-  `output_holding` stuck at 1 in the east hold).
-- Top clock (run 36): skew through the hierarchy is 210.2 ps at SS (the slices' register
-  files from 442.3 ps, `tx_tvalid` at 652.5 ps) and insertion 652.5 ps against 595 ps; the
-  port registers spread 112.6 ps at SS against 44.45 ps, again from `tx_tvalid`. Its
-  register in the east part is clocked from the ungated branch in the west over a 150 um
-  wire; the ECO's buffer on that wire was placed at the combine's north edge, 28 um off the
-  line, and did not bring the pin forward (71.2 ps in that buffer and 55.4 ps in the leaf
-  buffer after it). In a scratch trial the wire without that buffer, on the H-tree's wire
-  rule, brought the pin to 638.8 ps only, since the leaf buffer still takes 112.7 ps behind
-  it (run 36). The taps are 15.3 ps apart at SS and 7.2 ps at FF in the route stage's
-  report, which the target script judges; the ECO routes the tree again, and flat timing of
-  the final databases reads 16.1 and 6.4 ps.
-- Against the top before the reset mends (run 32, on run 31's route), run 36 is worse on
-  five figures: flat setup at FF (+132.0 against +153.8 ps, both passing), the scan output
-  budget (-3.1 ps, none before), port register skew (112.6 against 73.8 ps), skew through
-  the hierarchy (210.2 against 199.6 ps) and insertion (652.5 against 645.1 ps), the last
-  three from `tx_tvalid`'s clock wire. It is as good or better on the other figures of that
-  comparison: flat setup at SS, hold at FF in flat timing and at sign-off, shift hold,
-  slew and load, routing, LVS, the macros check and the register match.
-- Top layout (run 36): DRC, LVS, the macros check and the routing check pass on the final
-  top; the ECO routes the H-tree's nets again under their wire rule, and no spacing marker
-  is left beside them. Drop is 1.92% on VDD and 2.12% on VSS against
-  1.5%.
+  `u_slice3` and the `ob_valid` crossing into the STATUS read). The ECO stage clocks the
+  ungated tree's registers in the east part from a twin of the ungated buffer on the east
+  bar end, through delay buffers matched to the port registers' mean; splits long wires
+  (108); repairs slew and setup on the extracted route; moves the buffer of an input port
+  on a path with under 20 ps of setup slack beside its pin and sizes such an output port's
+  buffer; gives the changed nets new global routes and routes every net again, the
+  H-tree's included, on the route stage's guides; and keeps the routed database where its
+  own route is worse. In run 37 its route stands: no router marker, 831,712 um of wire,
+  setup -83.4 ps at SS and +143.2 ps at FF (-259.8 and +17.8 before), 48 slew and no load
+  violations (373 and 1).
+- Top timing (run 37): setup misses by 83.4 ps at SS (28 endpoints at sign-off) at
+  `u_apb_bridge.response_rdata[16]` from the combine's `ob_valid` (-105.0 ps in flat
+  timing), then at the descriptor port's held-data registers (-39.5 ps on the ECO's
+  extracted route, 11.6 ps of slack before the ECO; not read) and the root gates' hold
+  registers in `u_clock_control` (-21.8 ps), which are clocked on the ungated branch some
+  500 ps after the gates. Setup at FF passes by 139.9 ps in flat timing at those hold
+  registers from `rd_valid`. Hold misses by 42.9 ps at FF at the line port's input
+  registers from `rd_data`, and by 31.9 ps at SS, with the hold buffers at 7.82% of cell
+  area against 8%, so the ECO leaves hold out. A trial with the kit's HB delay cells
+  allowed in the hold repair closed hold at the repair stage but took 10.5% of cell area
+  and lost 69 ps of setup at global route (run 32). An incremental detailed route on the
+  routed top stops with DRT-1231 at an untouched register even for one changed net
+  (scratch trial, run 36), so the ECO routes every net again. The ECO's move of
+  `desc_valid`'s buffer to its pin did nothing: the buffer belongs to the west part's
+  fence, and the legaliser put it back 3.7 um from where it stood (run 37). A control
+  mutant of the holds survives (mutant 100 in run 35, `output_holding` stuck at 1 in the
+  east hold).
+- Top clock (run 37): skew through the hierarchy is 149.3 ps at SS (the slices' register
+  files from 443.0 ps, the top's registers up to 592.3 ps) against 100 ps; insertion is
+  592.3 ps against 595 ps. The port registers spread 47.8 ps at SS against 44.45 ps (3 of
+  1,293 over, the latest an output-stage register at 588.2 ps against the mean 540.4 ps)
+  and stay within the limit at TT and FF. `tx_tvalid`'s register, the ungated tree's only
+  register in the east part, is clocked from the east bar end through 14 delay buffers
+  (580.6 ps at SS, 36.1 ps after the port registers' mean; 652.5 ps in run 36). The taps
+  are 15.3 ps apart at SS and 7.2 ps at FF in the route stage's report, which the target
+  script judges; the ECO routes the tree again, and flat timing of the final databases reads
+  16.6 and 7.1 ps (16.1 and 6.4 ps in run 36: the east bar end's band buffer now drives the
+  twin too, and its gate's tap is 2.2 ps later at SS).
+- Against the top before the reset mends (run 32, on run 31's route), run 37 is worse on
+  one figure: setup at FF in flat timing, +139.9 against +153.8 ps, both passing (the port's
+  wire from `rd_valid` now lies behind its buffer, and the path gained 11.2 ps against run
+  36's +132.0 ps, not the 21.8 ps it needed). It is as good or better on the other figures
+  of that comparison: flat setup at SS, hold at FF in flat timing and at sign-off, shift
+  hold, the scan outputs' budget, slew and load, routing, port register skew, skew
+  through the hierarchy, insertion, LVS, the macros check and the register match
+  (sign-off hold at FF -42.9 against -85.8 ps, port register skew 47.8 against 73.8 ps,
+  48 slew pins against 346, skew 149.3 against 199.6 ps, insertion 592.3 against 645.1 ps).
+  Against run 36 it is better on every one of these figures but three: 48 slew pins
+  against 36, flat shift hold at SS (-23.0 against -22.8 ps), and the taps' spread in flat
+  timing (16.6 against 16.1 ps at SS; the judged report is unchanged).
+- Top layout (run 37): DRC, LVS, the macros check and the routing check pass on the
+  final top; the ECO routes the H-tree's nets again under their wire rule. Drop is 1.92% on
+  VDD and 2.12% on VSS against 1.5%.
 - Combine congestion (run 28): with the template stores stacked in two pairs at the west
   edge the global route overflows 885 (1,803 in run 27, with the stores in one row), about
   40 of it at the stores and the rest in a column 60 to 110 um from the west edge, where
@@ -186,7 +198,7 @@ package `rumur`).
   N14).
 - The register match against the RTL (`rtl`) passes on the new synthesised netlists of all
   three levels (run 20), on the combine's final netlist (runs 26 and 36) and on the top's
-  (run 36).
+  (runs 36 and 37).
 - The ECO stages repeat each other (`flow/pnr/eco.tcl` and `flow/pnr/top_eco.tcl`). Only
   the top's routes every net again and keeps the routed database where its own route is
   worse; the partitions' stage routes the changed nets incrementally and keeps the result
