@@ -1,5 +1,5 @@
 Run 37: the top's ECO with an east source for the ungated branch and port paths
-==============================================================================
+===============================================================================
 
 The checkout was at commit 258ceee; the build folder of run 36 was in place, and its
 partitions, the top's detailed route (``5_route.odb``) and everything before it were
@@ -74,7 +74,7 @@ Attempts
    -83.4 ps at SS and +143.2 ps at FF, hold -31.9 ps at SS and -42.9 ps at FF, 48 slew and
    no load violations. It then stopped in its choice of database with a Tcl error on a
    word that the script does not contain: the script's comments had been edited while
-   the stage ran (commit 389a32b), and the stage reads its script as it goes. make
+   the stage ran (commit 389a32b), so the stage evidently reads its script as it goes. make
    deleted the checkpoint; the SPEF was kept.
 5. The same stage again on the unchanged script, the run below.
 
@@ -94,7 +94,7 @@ equals the attempt's own extracted figures (setup -83.4/+143.2 ps, hold -31.9/-4
    setup SS   -83.4   ob_valid to u_apb_bridge.response_rdata[16]
               -39.5   u_desc_port.held_data[46], -21.8 u_clock_control.slice_hold[2]
    output     +20.4   scan_out[39], the worst output port
-   hold       +39.4   tx_tready to tx_tvalid (both corners), after the three hold buffers came off
+   hold       +39.4   tx_tready to tx_tvalid (the worse corner), after the three hold buffers came off
 
 ``tx_tvalid``'s register now arrives 36.1 ps after the port registers' mean at SS and
 7.3 ps before it at FF (112.7 and 104.5 ps after in run 36). On the path that sets setup
