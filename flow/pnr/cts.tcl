@@ -358,7 +358,7 @@ foreach macro $macro_buffers {
 # Every partition is clocked 330 ps (+-10) after its clock pin at SS, so that
 # the top balances one figure. The combine's gated trees set the figure: its
 # response and sum-table registers sit behind clock gates that the builder
-# clocks from the root, and its tree came out at 317 ps as built (run 09),
+# clocks from the root, which makes its tree about 320 ps as built (run 09),
 # against 150 to 180 ps for the slice's. Buffers between the port and the tree's root
 # make up what the tree lacks, register files included. Each buffer takes the
 # size and threshold that bring the mean nearest the target, and none is added

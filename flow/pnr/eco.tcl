@@ -5,8 +5,8 @@ set ::clock_tree_built 1
 # ROUTED DATABASE
 # The extracted wires are read ahead of the SDC, as sign-off reads them. The
 # port delays count from the register nearest the mean clock arrival, chosen
-# when the SDC is read. Chosen on unannotated wires it stood 6 ps early at FF,
-# and the flow read hold at the output ports 4.8 ps better than sign-off.
+# when the SDC is read. Chosen on unannotated wires it stands 6 ps early at
+# FF, and the flow reads hold at the output ports 4.8 ps better than sign-off.
 set corners {SS FF}
 source $platform/liberty_suppressions.tcl
 define_corners {*}$corners
@@ -39,10 +39,10 @@ puts "ECO round: $round"
 # The routed database is timed on its extracted wires, shift paths included.
 # Hold keeps a margin inside the partition, because flat timing across the
 # levels reads it 4 to 6 ps worse than the partition alone. The slice keeps
-# 10 ps. On the combine 10 ps took 2,033 hold buffers on 1,871 endpoints
-# (run 29), most of them where the slices' read data meets in its crowded
-# middle, so it keeps 6. A round runs where setup fails, hold is under that
-# margin, a slew or load limit is broken, or a net must be routed again.
+# 10 ps. The combine keeps 6, since a margin of 10 ps puts some two thousand
+# hold buffers where the slices' read data meets in its crowded middle
+# (run 29). A round runs where setup fails, hold is under that margin, a slew
+# or load limit is broken, or a net must be routed again.
 set hold_goal [dict get {txg_slice 10.0 txg_combine 6.0} $level]
 free_scan_enable
 report_corner_slack "Routed"
@@ -239,12 +239,12 @@ proc legalize_changed {before} {
 
 # NETS ROUTED AGAIN
 # Nets on a new, resized or moved cell and the extra nets given lose their
-# wires. The detailed router stopped with DRT-1231 (a pin without access point)
-# on an untouched flop beside new hold buffers, whose old wires closed its pins
-# in. Nets on the cells within about 2 um of a changed cell, in its row or the
-# rows above and below, are routed again too, and so are the nets of every
-# cell on which an earlier attempt of this stage stopped with DRT-1231 (see
-# ACCESS RETRIES). Returns the nets.
+# wires. The detailed router can stop with DRT-1231 (a pin without access
+# point) at an untouched flop beside new hold buffers, whose old wires close
+# its pins in, so nets on the cells within about 2 um of a changed cell, in
+# its row or the rows above and below, are routed again too, and so are the
+# nets of every cell on which an earlier attempt of this stage stopped with
+# DRT-1231 (see ACCESS RETRIES). Returns the nets.
 proc unroute_changed {before extra_nets} {
   return [destroy_wires [nets_to_reroute $before $extra_nets]]
 }
@@ -344,20 +344,16 @@ proc detailed_route_unrouted {drc_report} {
 
 # MARKER ROUND
 # Where the repair round would route over a quarter of the nets again, this
-# round mends the route's markers alone, with no timing repair. On the
-# combine every one of the route's last markers but one lies between a signal
-# wire and a supply via stack (run 38): pdngen stacks V2, V3 and V4 from each
-# M2 rail to each M5 strap of its net, and each stack's M3 pad is 100 nm wide
-# across the vertical M3 tracks. Where the slices' read data meets in the
-# crowded middle, the router's twenty iterations leave wires beside or across
-# such pads, and a route of the marked nets again on their guides left more
-# markers than it mended (a scratch trial in run 38: the 24 marked nets and
-# the nets of two cells of earlier DRT-1231 stops, 896 markers after the first
-# iteration and 53 after the sixth, against the route's 25). Each stack that a marker
-# names goes instead: its M3 and M4 pads and its V2, V3 and V4 cuts. The rail
-# keeps the stacks at its net's other straps, 2.976 um apart, so the grid
-# stays in one piece. The signal nets of any other marker, with the cells of
-# earlier DRT-1231 stops, are routed again on their guides.
+# round mends the route's markers alone, with no timing repair. pdngen stacks
+# V2, V3 and V4 from each M2 rail to each M5 strap of its net, and each
+# stack's M3 pad is 100 nm wide across the vertical M3 tracks. In a crowded
+# area the router leaves wires beside or across such pads, and routing the
+# marked nets again on their guides leaves more markers than it mends
+# (run 38). So each stack that a marker names goes: its M3 and M4 pads and
+# its V2, V3 and V4 cuts. The rail keeps the stacks at its net's other
+# straps, 2.976 um apart, so the grid stays in one piece. The signal nets of
+# any other marker, with the cells of earlier DRT-1231 stops, are routed
+# again on their guides.
 proc supply_stack {supply box} {
   # The supply's M3 and M4 boxes and V2 to V4 vias within 45 nm of the marker
   # name the stack; the stack is every such box of the supply centred within
@@ -495,7 +491,7 @@ if {$round eq "markers"} {
   # the buffer it would choose (RSZ-0064). Such an endpoint gets one BUFx2 of
   # its own, ahead of a port's own buffer where the endpoint is a port, in the
   # fastest flavour that lifts hold past the goal. Setup keeps 12 ps on this
-  # estimate, since routing took 7 ps more of it on the slice's rr_valid.
+  # estimate, since routing takes up to 7 ps more of it (the slice's rr_valid).
   set left {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 20 -endpoint_path_count 1] {
     lappend left [$path pin]
@@ -546,15 +542,10 @@ if {$round eq "markers"} {
 
   # REROUTE LIMIT
   # The incremental route sees every wired net's track as free, so a large
-  # reroute lands on the wires that stay. On the combine, 31,378 nets routed
-  # again (51% of its 61,499 signal nets) took the route from 527 markers to
-  # 103,152 after the first iteration, and the router stopped in its fourth
-  # with DRT-0206 (run 26); the slice's 4,183 of 20,993 (20%) routed clean
-  # (run 25). Routing the combine's changed cells' nets alone (2,645 of its
-  # 63,389, without their neighbours') left 23,351 markers at nine tenths of
-  # the first detailed iteration on guides from the plain route of the unwired
-  # nets, and 31,826 after it on guides from a global route of every net,
-  # against the route's 25 (run 30). Above a quarter of the signal nets the
+  # reroute lands on the wires that stay. A fifth of the slice's signal nets
+  # routes again clean (run 25); on the combine, half of its nets, or even its
+  # changed cells' nets alone, leave tens of thousands of markers (runs 26 and
+  # 30). Above a quarter of the signal nets the
   # routed database stands as it is, with its misses, and the level needs a
   # new route rather than an ECO.
   set signal_nets 0
@@ -607,9 +598,8 @@ puts "Extracted: [sta::max_slew_violation_count] slew and [sta::max_capacitance_
 
 # SLEW LEFT OVER
 # The round above routes again the nets of every cell near a changed cell, and
-# some come back longer: on the slice, 30 pins on 11 nets broke the slew limit
-# after the ECO, none of them before it, each driven by a flip-flop of the
-# smallest size or a BUFx2 over 35 to 81 um (run 25). A driver whose net
+# some come back longer and break the slew limit, each driven by a flip-flop
+# of the smallest size or a BUFx2 over tens of um (run 25). A driver whose net
 # breaks the limit on the extracted wires first takes the fastest flavour of
 # its own footprint, which moves no wire. A net still over the limit is split
 # by a buffer halfway to its far loads, and only the split nets and the nets on

@@ -13,7 +13,7 @@ proc summary {line} {
 # TOP GLOBAL ROUTE
 # The abstracts block M1 to M5 over the partitions, so only M6 and M7 cross
 # them. The capacity adjustment is the kit's. Ten rounds of rip-up are enough
-# for the trial's figures, where the default fifty took most of an hour.
+# for the trial's figures, where the default fifty take most of an hour.
 set_global_routing_layer_adjustment M2-M7 0.25
 file delete $build/groute_trial_congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations 10 \

@@ -107,13 +107,12 @@ dict set places east [list [expr {$east_x + $step}] [expr {$bar_y + $step}]]
 # loads, so that the router's tree is the planned one: the trunk, the T from
 # the root to the bar ends, and each leg with a slice gate at either end. The
 # band gates and the ungated buffer hang on buffers of their own beside the
-# bar ends, and so add no branch to those nets. In the first routed build the
-# combine's feed shared the bar net, and the router's tree made every west
-# tap 40 to 60 ps later than its east twin.
+# bar ends, and so add no branch to those nets: a feed on the bar net makes
+# the router's tree put every west tap 40 to 60 ps later than its east twin.
 # The combine's gate stands beside slice 1's at the top of the east leg, so
 # that its clock has the same wire and buffers as the slices' at every
 # corner, and its output runs along the north channel to the combine's pin.
-# Fed beside the root through delay buffers, it came out 30 ps late at SS
+# Fed beside the root through delay buffers, it would be 30 ps late at SS
 # and 36 ps early at FF, since the slices' arrival is mostly wire. The east
 # leg is the nearer one to ob_valid, which leaves the combine at its south
 # east corner and reaches the gate's enable.
@@ -129,11 +128,10 @@ proc new_cell {master name x y} {
 
 # FENCE EDGES
 # A cell whose box crosses a band part's edge fits neither the part's rows nor
-# the rows outside it, and the legaliser throws it far. Slice 1's clock pin
-# stands 0.5 um inside the east part, so the east bar end straddled the edge:
-# it went 80 um south, and the cells it displaced added 29% to the placement's
-# wire length (run 26). Such a cell moves to the side of the edge that holds
-# its centre, a site clear of it.
+# the rows outside it, and the legaliser throws it far, displacing others
+# (run 26). Slice 1's clock pin stands 0.5 um inside the east part, so the east
+# bar end would straddle the edge. Such a cell moves to the side of the edge
+# that holds its centre, a site clear of it.
 proc clear_of_fence_edges {inst} {
   set site [[[lindex [$::block getRows] 0] getSite] getWidth]
   foreach region [$::block getRegions] {
@@ -293,8 +291,8 @@ estimate_parasitics -placement
 # wires at FF. Every trial is a full timing update, so the sizes tried are
 # few.
 # The taps are matched on legal positions. The band parts' gates stand in
-# dense rows, and matched before legalisation they moved by up to 33 um and
-# came out up to 42 ps off. The new buffers are legalised after each round,
+# dense rows, and matched before legalisation they move by up to 33 um and
+# land up to 42 ps off. The new buffers are legalised after each round,
 # and a second round takes up what their moves left.
 set slice_taps {u_slice0 u_slice1 u_slice2 u_slice3}
 proc tap_arrival {tap corner} {
@@ -407,7 +405,7 @@ foreach round {1 2} {
 # between its least and greatest, at SS and at FF. A chain of delay buffers
 # between the tap and its tree makes up what the tree lacks, matched on the
 # larger of the two corners' misses: the ungated tree spans the band and is
-# slower at FF, and matched at SS alone its port registers came out 58 ps
+# slower at FF, and matched at SS alone its port registers arrive 58 ps
 # after the mean at FF, where the port budgets count from.
 proc clock_tree_mid {view} {
   set file [open $view]

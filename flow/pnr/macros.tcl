@@ -85,9 +85,9 @@ switch $level {
   txg_combine {
     # Four 64x64 files hold the templates, in two mirrored pairs stacked one
     # above the other near the west edge, where the template rows arrive, and
-    # centred in the band. Side by side, the second pair stood where the
+    # centred in the band. Side by side, the second pair would stand where the
     # slices' read data meets from the north and south edges, and the global
-    # route overflowed over it and its channel (run 27). Each pin channel
+    # route overflows there (run 27). Each pin channel
     # opens at its outer end and into a corridor between the pairs, which
     # takes the write data in from the west and the read data out to the
     # east, 256 nets each. The 6.48 um left at the west edge carries the west
@@ -271,10 +271,9 @@ if {$level eq "txg_top"} {
   foreach cell $east_registers {
     dict set east [sta::sta_to_db_inst $cell] 1
   }
-  # Logic that also feeds the west side stays west, with the broadcast root.
-  # In run 31's global-route trial the inverters between the root registers'
-  # QN and both branch registers stood in the east part, so the west branch's
-  # data crossed the band twice (-691.8 ps at u_branch_west.bc_data[50]).
+  # Logic that also feeds the west side stays west, with the broadcast root:
+  # placed east, the inverters between the root registers' QN and both branch
+  # registers make the west branch's data cross the band twice (run 31).
   set candidates {}
   foreach cell [get_fanin -flat -only_cells -to $east_inputs] {
     if {![regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} {
@@ -334,10 +333,10 @@ if {$level eq "txg_top"} {
   }
 
   # A cell that also feeds the west side still goes east when every input
-  # comes from an east cell or from a partition pin nearer the east part.
-  # In run 34 the buffer on the combine's ob_valid, which leaves at the
-  # combine's east edge, stood west for the idle status, and the stream's
-  # valid crossed the band and back to tx_tvalid (-244.9 ps after repair).
+  # comes from an east cell or from a partition pin nearer the east part: the
+  # buffer on the combine's ob_valid, which leaves at the combine's east edge,
+  # also feeds the idle status, and placed west it makes the stream's valid
+  # cross the band and back to tx_tvalid (run 34).
   lassign [dict get $arrangement u_combine] combine_x
   set middle [expr {round(($combine_x + $combine_width / 2.0) * $dbu)}]
   proc driven_from_east {inst} {

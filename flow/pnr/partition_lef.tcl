@@ -3,9 +3,9 @@
 # M5 and the threshold-voltage layers over the whole outline, so that the top
 # routes over the partition on M6 and M7 only, and so that the placed and the
 # final abstract agree: write_abstract_lef bloats each layer only over its
-# occupied area, which grew by 1 um at the slice's north edge from placement
-# to the final layout (run 32), and the top, built on the placed abstract,
-# routed where the final layout has wires. The abstract also carries no
+# occupied area, which grows from placement to the final layout (run 32), so
+# that a top built on the placed abstract would route where the final layout
+# has wires. The abstract also carries no
 # symmetry of its own, which would leave the mirrored copies of the slice
 # illegal at the top.
 proc outline_obstructions {text} {

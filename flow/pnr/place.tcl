@@ -27,7 +27,7 @@ if {!$derated} {
 # The other ports (north and south edges) keep theirs in the rows along the
 # die edge. The top is placed without the placer's timing mode: the buffers
 # of its trial repairs join no group and fill the channels when kept, and
-# when not kept one trial ran for over 40 minutes. The repairs below work on
+# without them the placer runs for over 40 minutes. The repairs below work on
 # the final positions instead.
 buffer_ports
 set timing_options {-timing_driven}

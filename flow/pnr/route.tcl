@@ -22,13 +22,13 @@ if {$step eq "global"} {
   # reached from the channel. That overflow cannot be routed away, and the
   # router goes on to detailed routing with it, which judges the real access.
   # Clock nets keep to M4 and M5, whose resistance the tree was built for
-  # (set_wire_rc -clock on M5). On the lower layers the tree came out 30 ps
-  # later with 56 ps of skew, and the register files lost their lead.
+  # (set_wire_rc -clock on M5). On the lower layers the tree comes out 30 ps
+  # later with 56 ps of skew, and the register files lose their lead.
   set_global_routing_layer_adjustment M2-M5 0.25
 
   # The tree's root nets carry the builder's double-spacing rule. Where the
   # router cannot clear its overflow it drops such a rule one congested net at a
-  # time and repeats its extra iterations, which took the combine's 77 gated
+  # time and repeats its extra iterations, which takes the combine's 77 gated
   # trees past half an hour without an end. The rules go before routing.
   set ndr_nets 0
   foreach net [$block getNets] {
@@ -46,10 +46,10 @@ if {$step eq "global"} {
 
   # REPAIR ON GLOBAL ROUTES
   # Wire lengths are now those of the guides. Repaired nets and moved cells are
-  # routed again before detailed routing. Hold is repaired first: legalizing
-  # the combine's hold buffers moved cells up to 18 um and took setup from 0
-  # to -131 ps when setup had been repaired before them. Setup is then
-  # repaired on the legal placement and its routes.
+  # routed again before detailed routing. Hold is repaired first, since
+  # legalizing the combine's hold buffers moves cells far enough to undo a
+  # setup repair made before them. Setup is then repaired on the legal
+  # placement and its routes.
   free_scan_enable
   repair_design
   repair_timing -hold -hold_margin 10
@@ -82,12 +82,11 @@ if {$step eq "global"} {
 
 # DETAILED ROUTE
 # The router's last markers sit where a global route crossed a register file,
-# and its late iterations do not clear them (the slice stood at 28 markers
-# from the 13th iteration to the 16th, an hour in). Routing stops after ten
+# and its late iterations do not clear them. Routing stops after ten
 # iterations, and the ECO stage routes the marked nets again, globally too.
-# The combine's first four iterations left 54,716, 22,388, 20,874 and 5,170
-# violations, mostly on M2 to M4 (run 16). Its pass runs twenty, so that the
-# ECO stage gets fewer than its limit of marked nets.
+# The combine's first iterations leave tens of thousands of violations, mostly
+# on M2 to M4 (run 16). Its pass runs twenty, so that the ECO stage gets fewer
+# than its limit of marked nets.
 set iterations [dict get {txg_slice 10 txg_combine 20} $level]
 detailed_route \
   -output_drc $build/5_route_drc.rpt \

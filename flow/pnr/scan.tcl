@@ -204,9 +204,8 @@ proc edge_frame {x y} {
 
 # CLOCK BRANCHES
 # Flops behind different clock gates arrive at different points of the tree,
-# and a shift path between them needs hold buffers: in the combine's first
-# tree, 6,701 of the 6,849 SI pins that took hold buffers were fed from a flop
-# behind another gate, and 148 from one behind the same gate. So within each
+# and a shift path between them needs hold buffers: nearly every scan input
+# that takes hold buffers is fed from a flop behind another gate. So within each
 # window of consecutive flops along a half strip the flops of one branch
 # (gate, or the ungated root) run together, in order of distance, and each
 # window starts on the branch that the window before ended on. The window

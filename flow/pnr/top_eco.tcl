@@ -73,15 +73,14 @@ set routed_figures [eco_figures]
 # UNGATED REGISTERS IN THE EAST PART
 # The ungated buffer hangs on the west bar end's band buffer, and the tree
 # that the tree stage builds below it spans the west part. A register of that
-# branch in the east part is reached over a wire across the top: on run 36's
-# route tx_tvalid's register, beside its port, was clocked from the west over
-# 150 um, 112.7 ps after the port registers' mean at SS, and a buffer halfway
-# along the wire did not bring it forward. Such registers are clocked instead
-# from a twin of the ungated buffer on the east bar end's band buffer (which
-# then drives two cells, as the west one does), through a chain of delay
-# buffers beside them that brings their mean arrival nearest the port
-# registers' mean at SS and FF, as the tree stage matches its taps. The west
-# tree's buffers that then drive nothing are removed.
+# branch in the east part is reached over a wire across the top, and clocked
+# late against the port registers (tx_tvalid's register, beside its port),
+# which a buffer halfway along the wire does not mend (run 36). Such registers
+# are clocked instead from a twin of the ungated buffer on the east bar end's
+# band buffer (which then drives two cells, as the west one does), through a
+# chain of delay buffers beside them that brings their mean arrival nearest
+# the port registers' mean at SS and FF, as the tree stage matches its taps.
+# The west tree's buffers that then drive nothing are removed.
 proc ungated_east_pins {} {
   set ungated [$::block findInst htree_ungated]
   if {$ungated eq "NULL"} {
@@ -406,8 +405,7 @@ if {[dict size $marker_nets] > $marker_limit} {
       $added [east_arrival SS] [east_arrival FF]]
 
     # Hold buffers that the repair stage put ahead of these registers' data
-    # inputs for their late clock (on run 36's route, three BUFx2 from
-    # tx_tready to tx_tvalid's register) cost setup time once the clock comes
+    # inputs for their late clock cost setup time once the clock comes
     # earlier. Each comes off where every endpoint behind it keeps the hold
     # goal, or its own slack where that was under the goal, in both corners.
     set hold_off {}
@@ -572,11 +570,8 @@ if {[dict size $marker_nets] > $marker_limit} {
   }
 
   # PORT PATHS
-  # The port budgets include the wire between a port and its own buffer. On
-  # run 36's route rd_valid's buffer stood 66 um in from its pin, and the
-  # port's wire took 48.9 ps at SS on the path to the root gates' hold
-  # registers, the worst path at FF; scan_out[33]'s BUFx2 stood 82 um from its
-  # pin and took 119.9 ps, 3.1 ps over the output budget once routed. Where a
+  # The port budgets include the wire between a port and its own buffer,
+  # which the placer can leave tens of um long (run 37). Where a
   # port's path has less than 20 ps of setup slack, an input port's buffer
   # moves beside its pin, and an output port's buffer takes the size that
   # gives the port the most slack, the other cells of its worst path the
@@ -771,8 +766,7 @@ if {[dict size $marker_nets] > $marker_limit} {
     $inst setPlacementStatus PLACED
   }
   # A cell left off its site costs an hour of routing and ends in router
-  # markers (two on M1 in run 37's first attempt, where moved cells had been
-  # locked where they were put), so the stage stops here.
+  # markers (run 37), so the stage stops here.
   if {[catch {check_placement -verbose} message]} {
     error "ECO: the legalised placement fails its check: $message"
   }

@@ -115,11 +115,11 @@ report_port_skew $latencies
 report_top_slack "Gated branches matched"
 
 # ROOT GATE ENABLES
-# Each root gate captures its enable at its own clock, about 350 ps before
-# the registers behind it, so the enable logic has well under a cycle. The
-# logic between registers or partition pins and the seven enables was placed
-# for wire length among the band parts, up to 200 um from the gates. Each of
-# its cells moves, a few times over, to the median of the pins on its nets, so
+# Each root gate captures its enable at its own clock, about 350 ps before the
+# registers behind it, so the enable logic has well under a cycle. The placer
+# puts the logic between registers or partition pins and the seven enables for
+# wire length among the band parts, up to 200 um from the gates. Each of its
+# cells moves, a few times over, to the median of the pins on its nets, so
 # that the logic gathers between its sources and the gates before repair
 # buffers it.
 proc enable_cone {} {
@@ -232,10 +232,9 @@ hold_scan_enable
 # LONG CLOCK LEAVES
 # The global router keeps a tree's leaf nets, those that reach register clock
 # pins, on the signal layers, so a leaf that crosses the combine goes round it
-# on M2 to M5. In run 34 tx_tvalid, the ungated tree's register in the east
-# part, was clocked 177 ps after every other register that way. The registers
-# of a leaf more than 60 um from its driver get a buffer beside them, so that
-# the crossing is a tree net on M6 and M7.
+# on M2 to M5 and is clocked late (run 34). The registers of a leaf more than
+# 60 um from its driver get a buffer beside them, so that the crossing is a
+# tree net on M6 and M7.
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set leaf_count 0
 foreach net [$block getNets] {

@@ -22,11 +22,11 @@ if {$step eq "global"} {
   # time.
   set_global_routing_layer_adjustment M2-M7 0.25
 
-  # In the first routing trial the guides filled 72% of the west part's M2
-  # tracks and 78% of its M3, against 9% and 14% of M6 and M7, and 70% of the
-  # markers left after two iterations lay there, on M2 and M3 among the cells'
-  # pins and the grid's M2 to M5 via stacks. The band parts keep half of M2
-  # and M3 free for pin access, so that wires through them go up.
+  # Left to themselves, the guides crowd the band parts' M2 and M3, among the
+  # cells' pins and the grid's M2 to M5 via stacks, while M6 and M7 stay
+  # nearly empty, and the router's markers gather there (run 18). The band
+  # parts keep half of M2 and M3 free for pin access, so that wires through
+  # them go up.
   set dbu [$block getDbUnitsPerMicron]
   foreach side {west east} {
     set area [lindex [[$block findRegion top_$side] getBoundaries] 0]
@@ -47,8 +47,8 @@ if {$step eq "global"} {
   puts "Clock nets without the builder's rule: $cleared"
   # The tree's own nets (trunk, bar, legs, the band parts' chains and the inner
   # levels of their trees) route on M6 and M7 alone, where the H-tree belongs.
-  # On M2 to M7 the global router took the bar onto the lower layers, and the
-  # root to bar stage came out at 306 to 370 ps against 83 ps estimated on M6
+  # On M2 to M7 the global router takes the bar onto the lower layers, and the
+  # root to bar stage then takes 306 to 370 ps against 83 ps estimated on M6
   # and M7. Nets that reach register clock pins keep the signal layers.
   set_routing_layers -signal M2-M7 -clock M6-M7
   pin_access
@@ -70,9 +70,9 @@ if {$step eq "global"} {
   write_stage 5_1_groute.odb
 
   # REPORT
-  # Slew and setup left on the global routes go to the ECO stage. Repair here
-  # ran incrementally, one maze route per repeater, and had not finished its
-  # first pass after 15 minutes. The tap report gives the arrivals at the root
+  # Slew and setup left on the global routes go to the ECO stage, since repair
+  # here runs incrementally, one maze route per repeater, and takes too long
+  # on the top. The tap report gives the arrivals at the root
   # gates on the global routes, which detailed routing follows. A fault in the
   # reports must not cost the checkpoint, which make would delete.
   if {[catch {
@@ -90,10 +90,9 @@ if {$step eq "global"} {
 }
 
 # DETAILED ROUTE
-# The router runs iterations 0 to 7. In the first trial at eight threads the
-# first two took 25 and 23 minutes after 8 minutes of pin access, and the
-# later ones work only where markers are left, so the cap holds the step to
-# about 90 minutes. The markers left are reported.
+# The router runs iterations 0 to 7. The first two take most of the time,
+# and the later ones work only where markers are left, so the cap holds the
+# step to about 90 minutes at eight threads. The markers left are reported.
 file delete {*}[glob -nocomplain $build/5_route_drc.rpt*]
 detailed_route \
   -output_drc $build/5_route_drc.rpt \
